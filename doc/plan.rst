@@ -1,0 +1,433 @@
+ADCCAL specification
+====================
+
+ADCCAL corrects the output of one four-way interleaved 12-bit converter running at 4 GS/s. Each
+core clock cycle carries one word of four consecutive samples, and lane k of the word always comes
+from sub-converter k, so lane and channel are the same index. The block subtracts each channel's
+offset, applies its gain, corrects its timing error to first order and subtracts a periodic spur
+waveform. A background estimator adapts all of these from snapshots of the stream. The design is
+one flat level named ``adccal``, hardened on ASAP7 and closed at 1.0 GHz at the SS corner.
+
+The ports and registers are specified in the interface document (ADCCAL interface). This document
+gives the arithmetic, the timing of every stage and round, the behaviour under reset and in test,
+the floorplan and the clocking. The reference model (``model/adccal_model.py``) follows it bit for
+bit and cycle for cycle where this document says so.
+
+The blind timing estimator follows "Adaptive Calibration of Frequency Response Mismatches in
+Time-Interleaved Analog-to-Digital Converters", chapter 3: the Taylor-series model of section 3.2
+and the calibration structure of section 3.3. For M = 4 channels it has three timing coefficients
+c1, c2, c3 and the modulation vector m[n] = (2cos(πn/2), -2sin(πn/2), (-1)^n). The estimate of
+channel k is the sum of c_i m_i[k]:
+
+====  ==================
+k     r_k
+====  ==================
+0     sat16(2c1 + c3)
+1     sat16(-2c2 - c3)
+2     sat16(-2c1 + c3)
+3     sat16(2c2 - c3)
+====  ==================
+
+The high-pass identification structure and its LMS update follow "LMS-Based Identification and
+Compensation of Timing Mismatches in a Two-Channel Time-Interleaved Analog-to-Digital Converter",
+section III, extended to the three coefficients above.
+
+
+Formats
+-------
+
+Every quantity is a two's complement integer. The table gives its width and the scale of one LSB.
+
+=================================================  =====  ========  =========================
+quantity                                           bits   format    LSB
+=================================================  =====  ========  =========================
+converter sample ``raw``                           12     Q11.0     one converter LSB
+stream sample after any stage, output, waveform    16     Q12.4     1/16 converter LSB
+offset o_k                                         16     Q12.4     1/16 converter LSB
+gain correction e_k (the gain is 1 + e_k)          16     Q0.15     2^-15
+differentiator output d (all five instances)       18     Q13.4     1/16 converter LSB
+differentiator tap h_j                             16     Q1.14     2^-14
+high-pass tap f_m                                  16     Q0.15     2^-15
+timing coefficient c_i and channel estimate r_k    16     Q0.15     2^-15 sample period
+spur weight (cosine and sine, eight bins)          24     Q12.11    2^-11 converter LSB
+table entry, each half                             16     Q0.15     2^-15
+=================================================  =====  ========  =========================
+
+Two operators are used throughout. ``sat_N(v)`` clips v to the range of an N-bit signed number.
+``rnd_S(v)`` is ``(v + 2^(S-1)) >>> S`` for S ≥ 1 and v itself for S = 0, where ``>>>`` is an
+arithmetic shift. It rounds half up, and it is applied once in each stage that drops bits.
+
+Every coefficient, weight, offset and gain update has the same form, completed in one cycle:
+
+.. code-block:: text
+
+   c_new = sat_W(c - rnd_LEAK(c) + g)
+
+where W is the width of c, LEAK is the loop's constant and g is the loop's gradient, already scaled
+by its step shift and rounded. The leak rounds half up like every other stage, so values of either
+sign decay alike and a value below 2^(LEAK-1) in magnitude does not leak at all. (A plain
+``c >>> LEAK`` moves every small negative value up by one LSB an update.) A coefficient can be
+updated in consecutive cycles.
+
+========================  ============  =====  ===================  ===========================
+loop                      register      LEAK   step shift           gradient width kept
+========================  ============  =====  ===================  ===========================
+timing coefficients       c1, c2, c3    14     s_t, 0 to 63         18 bits
+spur weights              16 weights    20     s_w, 0 to 63         26 bits
+offsets                   o0 to o3      12     s_o, 0 to 31         18 bits
+gains                     e0 to e3      12     s_e, 0 to 31         18 bits
+========================  ============  =====  ===================  ===========================
+
+The hardware saturates g to the width in the last column before the update. The width is two bits
+above W, and ``|c - rnd_LEAK(c)|`` stays below 2^(W-1), so a saturated g saturates the result in
+the same direction and the value is the same as with the full g.
+
+
+Datapath
+--------
+
+The datapath advances every cycle. A word that enters with ``in_valid`` low enters as zeros, and
+its ``out_valid`` is low 14 cycles later. Latency is fixed at 14 cycles: a word sampled at one
+rising edge of ``core_clk`` is sampled by the downstream block, at ``out_data``, 14 rising edges
+later. The specification's limit is 16.
+
+=====  ===================  =================================================================
+stage  name                 work
+=====  ===================  =================================================================
+1      input                register the word and ``in_valid`` at the south edge
+2-4    front end            ``s = sat16(16·raw - o_k)``, ``y = sat16(s + rnd_15(s·e_k))``
+5-7    window               carry every lane's y to all four lanes and wait two words
+8-9    differentiator       ``d = sat18(rnd_14(Σ_j h_j·(y[n+j] - y[n-j])))``, j = 1 to H
+10-11  timing product       ``t = sat16(rnd_15(r_k·d))``
+12     timing subtract      ``x = sat16(y - t)``
+13     spur subtract        ``z = sat16(x - w[n mod 512])``
+14     output               register the word at the north edge
+=====  ===================  =================================================================
+
+Here n = 4·W + k is the sample index of lane k of word W, and H = (DIFF_TAPS - 1)/2. The window
+gives each lane the samples y[n-H] to y[n+H], which for DIFF_TAPS up to 15 lie within two words on
+either side.
+
+Differentiator
+~~~~~~~~~~~~~~
+
+The differentiator is antisymmetric. Its taps are the least-squares fit of 2Σ h_j sin(jω) to ω
+over 0 ≤ ω ≤ 0.8π, rounded to Q1.14. ``model/filters.py`` computes them and writes them into the
+RTL (``rtl/adccal_coefficients.vh``). DIFF_TAPS is the sizing parameter, set to 11 and accepted
+from 7 to 15. It sets five instances, four in the lanes and one in the timing estimator.
+
+=========  =========================================================  ============  =========
+DIFF_TAPS  h_1 … h_H (Q1.14)                                          Σ|taps|       peak gain
+=========  =========================================================  ============  =========
+7          15180, -5949, 2474                                         2.88          2.29
+9          15400, -6345, 2969, -1229                                  3.17          2.36
+11         15556, -6627, 3325, -1598, 635                             3.39          2.41
+13         15670, -6836, 3592, -1881, 892, -336                       3.57          2.45
+15         15757, -6996, 3800, -2104, 1101, -507, 180                 3.72          2.48
+=========  =========================================================  ============  =========
+
+The gain exceeds one above about 1 rad, so d has its own 18-bit format and only the product t is
+saturated to Q12.4. A full-scale tone at 0.6π gives d of about 61,000 (3,814 converter LSB),
+inside the 18-bit range of ±131,071.
+
+Spur waveform
+~~~~~~~~~~~~~
+
+The waveform w has 512 samples, held as 128 words of 64 bits in each of two banks. Bits 16k+15 to
+16k of bank word a hold w[4a + k]. The active bank is read every cycle at the word phase, a 7-bit
+counter that advances every cycle, so word W reads bank word ``phase(W)``. The read is issued ahead
+of the spur stage by the memory latency and the transport registers. After a core reset no bank
+holds a waveform, and the spur stage subtracts zero until the first commit.
+
+
+Word numbering and phase
+------------------------
+
+Words are numbered from the first word that the input stage samples after a core reset. With
+``core_rst_n`` rising between two edges, the synchroniser releases the reset at the second rising
+edge after it, and the input stage samples word 0 at the third. Word W has phase ``W mod 128``.
+A phase-0 word is a boundary. Captures, resynthesis after an apply and commits all begin at
+boundaries, so every round is aligned to the waveform's period.
+
+
+Estimator
+---------
+
+The estimator runs rounds while ``CTRL.RUN`` is set, or one round after ``CTRL.ONCE`` is written.
+It works from two snapshots of 256 words at one sample per cycle, and each pass finishes before the
+next begins. A round starts at the first boundary B that follows the request by at least two
+cycles. Times below count cycles from the cycle in which word B is in the input stage.
+
+=================  =============================  =============================================
+phase              cycles after B                 work
+=================  =============================  =============================================
+capture            0 to 257                       words B to B+255 raw into the raw snapshot,
+                                                  and corrected into the corrected snapshot as
+                                                  they leave stage 13; ``in_valid`` checked on
+                                                  words B-2 to B+257
+timing pass        258 to 1,297 (1,040)           raw snapshot through the fifth differentiator,
+                                                  the internal correction and the high-pass
+                                                  filter, updating c1 to c3
+spur pass p        1,298 + 1,036·p, 1,036 each    corrected snapshot, bin p's cosine and sine
+                                                  weights; pass 0 also sums for the levels
+level update       9,586 to 9,593 (8)             o0 to o3, then e0 to e3, one a cycle
+resynthesis        9,594 to 13,701 (4,108)        512 samples × 8 bins into the idle bank
+commit             13,824                         the next boundary: the commit word
+=================  =============================  =============================================
+
+A round therefore commits 108 periods of 128 cycles after its capture began. The next capture
+waits until the commit word has left the pipeline, so with ``RUN`` set it begins at the boundary
+B + 13,952, and rounds repeat every 13,952 cycles while the input stays valid.
+
+Capture
+~~~~~~~
+
+The raw snapshot holds the 48-bit words as sampled. The corrected snapshot holds the 64-bit output
+words of the same 256 words. The differentiator reaches two words beyond each end, so the capture
+needs ``in_valid`` high on words B-2 to B+257. If it is low on any of them, the capture stops and
+starts again at the first boundary after the invalid word at which the two words before that
+boundary were valid, and the round's later phases move by the same whole number of periods.
+``RESTARTS`` counts these restarts.
+
+The bins, bin enables, loop enables and step shifts are latched at the start of each capture and
+held for the round, so a register write during a round takes effect at the next capture and a round
+never mixes two settings.
+
+Timing pass
+~~~~~~~~~~~
+
+The timing pass works on the 1,024 raw samples raw[i], i = 0 to 1,023, where sample i of the
+snapshot is lane i mod 4 of snapshot word i div 4. It first subtracts the current offset, because
+converter offsets put tones at fs/4 and fs/2 into the band that the filter passes:
+
+.. code-block:: text
+
+   y[i]  = sat16(16·raw[i] - o_(i mod 4))
+   d[i]  = sat18(rnd_14(Σ_j h_j·(y[i+j] - y[i-j])))                       H ≤ i ≤ 1023-H
+   x[i]  = sat16(y[i] - sat16(rnd_15(r_(i mod 4)·d[i])))
+   e[i]  = sat16(rnd_15(Σ_m f_m·x[i-m]))                                  m = 0 to 22
+   P     = e[i]·d[i-11]
+   g_q   = sat18(rnd_(s_t)(m_q[(i-11) mod 4]·P))                          q = 1, 2, 3
+   c_q   = sat16(c_q - rnd_14(c_q) + g_q)
+
+The modulation values are m_1 = (2, 0, -2, 0), m_2 = (0, -2, 0, 2) and m_3 = (1, -1, 1, -1) for
+channels 0 to 3. The high-pass filter has 23 symmetric taps with its group delay of 11 samples, a
+weighted least-squares design with its stopband from 0 to 0.78π and its passband from 0.86π to π:
+
+.. code-block:: text
+
+   f_0 … f_22 = 238, -410, 520, -475, 191, 379, -1223, 2256, -3337, 4288, -4941, 5173,
+                -4941, 4288, -3337, 2256, -1223, 379, 191, -475, 520, -410, 238
+
+Only samples whose whole window lies inside the snapshot produce updates, which is
+i = H + 22 to 1023 - H (992 updates at DIFF_TAPS = 11). Every such sample updates all three
+coefficients, with g_q = 0 where m_q is zero, so each coefficient leaks on every update.
+
+x[i] uses the channel estimate formed from the coefficients after the updates of every sample up to
+i - 9, and of none after it. This offset of nine samples is the loop's update delay seen from the
+data. The model uses the same offset.
+
+The update delay in cycles counts from the clock edge at which the raw snapshot latches the read
+address of the word that holds the newest sample an update uses, y[i+H], to the edge at which the
+coefficient register loads the new value. The budget is 14 edges:
+
+========================================  ======
+step                                      edges
+========================================  ======
+snapshot read                             1
+serialiser and offset subtract, lane 0-3  1 to 4
+differentiator                            2
+product                                   2
+subtract                                  1
+high-pass filter                          2
+gradient (product and shift)              2
+update                                    1
+========================================  ======
+
+Lane 0 of a word therefore updates after 11 edges and lane 3 after 14. No transport register fits
+between the raw snapshot and the timing estimator, so the estimator stands beside that macro.
+
+Spur passes
+~~~~~~~~~~~
+
+Pass p adapts bin p, whose index k_p (``BINp``) is latched at the capture. It runs over the 1,024
+corrected samples z[i] with a phase φ_i = (k_p·i) mod 512. The table entry φ_i mod 256 gives the
+cosine and sine, each negated (``sat16(-v)``) when φ_i is 256 or more:
+
+.. code-block:: text
+
+   gc      = sat26(rnd_(s_w)(z[i]·cos_i))
+   gs      = sat26(rnd_(s_w)(z[i]·sin_i))
+   W_cos,p = sat24(W_cos,p - rnd_20(W_cos,p) + gc)
+   W_sin,p = sat24(W_sin,p - rnd_20(W_sin,p) + gs)
+
+The snapshot spans exactly two periods of the waveform, so the bins are orthogonal over a pass. A
+bin is disabled if its enable bit is clear, if its index is 0 or 128, or if a lower-numbered
+enabled bin holds the same index. At 0 and 128 the four offset loops already cancel every component
+(fs/4 gives the per-channel patterns (1, 0, -1, 0) and (0, 1, 0, -1)), and a second loop on the
+same frequency doubles the loop gain and oscillates. A disabled bin keeps its weights and
+contributes nothing to the waveform, and its pass still takes its cycles. ``STATUS.BIN_FLAGS``
+shows each bin that was enabled but disabled by this rule.
+
+Pass 0 also sums, for each channel k over its 256 samples, ``S_k = Σ z`` and ``A_k = Σ |z|``.
+
+Level update
+~~~~~~~~~~~~
+
+The offset takes the mean of the channel's corrected samples, and the gain the difference between
+the mean magnitude over all channels and the channel's own, both scaled by their step shifts:
+
+.. code-block:: text
+
+   o_k = sat16(o_k - rnd_12(o_k) + sat18(rnd_(s_o)(S_k)))
+   e_k = sat16(e_k - rnd_12(e_k) + sat18(rnd_(s_e)(A_0 + A_1 + A_2 + A_3 - 4·A_k)))
+
+``CTRL.OFFSET_EN`` and ``CTRL.GAIN_EN`` enable these updates, and ``CTRL.TIMING_EN`` the timing
+pass's. A disabled loop keeps its values, leak included.
+
+Resynthesis
+~~~~~~~~~~~
+
+Resynthesis rebuilds the 512 waveform samples from the weights, one table read a cycle, eight
+cycles a sample, and writes four samples into each word of the idle bank:
+
+.. code-block:: text
+
+   acc  = Σ over enabled bins b of (W_cos,b·cos_b(n) + W_sin,b·sin_b(n))
+   w[n] = sat16(rnd_22(acc))
+
+with cos_b(n) and sin_b(n) from the table at φ = (k_b·n) mod 512 as in the spur passes.
+
+Commit
+~~~~~~
+
+At the commit boundary the banks swap and the working values take effect: o_k and e_k at the front
+end, r_k (formed from c1 to c3 as above) at the timing product, and the bank at the spur stage. A
+commit marker travels with the commit word, and each value switches at its own stage when the
+marker reaches it, so the commit word and every later word see the new value at every stage. The
+differentiator windows of the two words on either side of the commit word therefore mix old and new
+front-end values, and the model computes every word with the values in force at each stage when
+that word passed it.
+
+Apply
+~~~~~
+
+``CTRL.APPLY`` makes the working values take effect without a round, after you have written
+coefficients, weights or levels while the estimator is stopped. Resynthesis starts at the first
+boundary B at least two cycles after the request, and the commit follows at B + 4,224.
+
+Busy
+~~~~
+
+``STATUS.BUSY`` is set from the cycle after a request until the commit word has left stage 14, and
+stays set between rounds while ``RUN`` is set. Clearing ``RUN`` (with ``ONCE`` clear) while a round
+still waits for its capture cancels that round; a round whose capture has completed always runs to
+its commit.
+
+
+Resets
+------
+
+``core_rst_n`` and ``reg_rst_n`` are active low. Each is synchronised into its own domain by two
+flip-flops and used synchronously, because no ASAP7 scan flip-flop has an asynchronous reset. Each
+clock must therefore run during its reset, for at least three cycles. In test mode the pin drives
+the reset directly.
+
+A core reset alone clears the pipeline, the word phase, the estimator, every coefficient, weight,
+offset, gain and channel estimate, and the configuration registers. During it ``out_valid`` and
+``out_data`` are zero. The memories keep their contents, but no bank is active until the first
+commit. A register request that meets a core reset is held and performed once the reset has ended,
+against the cleared registers. A request already performed just before the reset may be performed
+a second time, which leaves the register with the written value.
+
+A register-port reset alone clears only the port's side: ``reg_ack`` falls and any request in
+progress is dropped at the port. The core side completes its half of the handshake, and the port
+accepts no new request until the core side is idle again, which takes at most five ``reg_clk``
+cycles. The datapath and the estimator are unaffected. No port accepts a transfer while the logic
+behind it is in reset.
+
+
+Test and clock gating
+---------------------
+
+Scan is full, with eight chains stitched by location after the first placement. Chains 0 to 6 hold
+``core_clk`` flip-flops and chain 7 ``reg_clk`` flip-flops, and no chain ends on a synchroniser's
+first stage. Each scan output is gated by ``test_mode``, so in functional mode it is a constant.
+In test mode the memories are disabled and the resets come from the pins. In the ``shift`` mode
+both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high.
+
+The timing estimator, the correlator, the level estimator, the synthesizer and the register file
+each have their own clock gate, an ICG cell behind a wrapper, opened by ``scan_en`` for shift. A
+unit's gate is open while its phase of the round runs and when a register write reaches it.
+
+
+Clocks and timing
+-----------------
+
+=========  ======  ===========================================  =================================
+clock      period  source                                       ports timed to it
+=========  ======  ===========================================  =================================
+core_clk   1.0 ns  converter word clock, south edge, middle     in_valid, in_data (0.40 ns in),
+                                                                out_valid, out_data (0.45 ns out)
+reg_clk    10 ns   register-port clock, west edge, asynchronous reg_* (5 ns each way)
+=========  ======  ===========================================  =================================
+
+Timing is signed off at SS, 0.63 V, 100 °C with 5% OCV on cells and nets and 10% on the memories,
+whose Liberty is typical only, with setup uncertainty 30 ps and hold uncertainty 8 ps, and hold
+also at FF. Every input is driven by BUFx4_ASAP7_75t_L and every output drives 10 fF. Port delays
+count from the mean clock arrival at the registers. Crossings between the clocks and the
+asynchronous resets are bounded by ``set_max_delay`` with their hold checks removed, never by clock
+groups. Modes are ``func`` and ``shift``.
+
+The update loops (c1 to c3, the weights, the offsets and the gains) form their own path group,
+``update_loop``, so every run reports their worst setup slack on its own.
+
+
+Floorplan
+---------
+
+The block is a 5:1 strip between the converter at the south and the down-converter at the north,
+at 53% starting utilization. The first synthesis fixes the outline, and the figures below are
+replaced by the measured ones at RTL freeze.
+
+The plan's estimate was 50,000 cells in 7,000 µm² and macros of 2,478 µm², which at 53% give a
+core of 17,900 µm², or 300 × 60 µm.
+
+From west to east the strip holds four regions:
+
+============  =========  ===================================================================
+region        width      contents
+============  =========  ===================================================================
+register      ~15 µm     west pins, register port, synchronisers, register file
+datapath      ~110 µm    lanes 0 to 3 in quarters of ~27.5 µm; lane k's input pins south and
+                         output pins north over its own quarter
+bank column   ~19 µm     both waveform banks stacked against the north edge in R0, pins facing
+                         the lanes
+estimator     ~156 µm    raw snapshot and timing estimator, corrected snapshot with correlator
+                         and level estimator, table and synthesizer at the east end
+============  =========  ===================================================================
+
+Each 42 µm macro stands against the north edge with its pin edge facing the logic that reads it,
+which leaves an 18 µm band of rows beneath it. No macro is rotated by 90 degrees, because its M4
+pins would then run against the layer's direction. The lanes' cross traffic, the waveform read and
+the coefficient broadcast are registered in transit, so no single-cycle path spans the strip.
+Signals route on M1 to M7, and power on M8 and M9 with the block's supply pins on M9. Static IR
+drop stays within 3% on each rail, with 2.5 mW for each waveform bank and 1.5 mW for each other
+memory. SLVT cells are at most 35% of the cells.
+
+Memories
+--------
+
+=====================  ================  ===============  ======================================
+instance               macro             size (µm)        use
+=====================  ================  ===============  ======================================
+u_wave/u_bank0, 1      fakeram7_128x64   16.72 × 21.60    active and idle waveform
+u_snap/u_raw           fakeram_256x64    16.72 × 42.00    256 raw words, 48 bits used
+u_snap/u_cor           fakeram_256x64    16.72 × 42.00    256 corrected words
+u_table/u_ram          fakeram7_256x32   8.36 × 42.00     half-wave cosine and sine
+=====================  ================  ===============  ======================================
+
+All are single-port with a one-cycle synchronous read, and sit behind wrappers. Their Liberty is
+typical only, so figures on their pins are estimates. Their pins are all on the left edge in M4.
+The kit's simulation models are stubs or OR their writes, so the project has its own behavioural
+models in ``rtl/models``. Memories keep their contents through either reset and power up unknown.

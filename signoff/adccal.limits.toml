@@ -1,0 +1,69 @@
+# ADCCAL limits, from the specification's targets
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_128x64 = 2.5
+macro_mw.fakeram_256x64 = 1.5
+macro_mw.fakeram7_256x32 = 1.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "reg_clk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.port]]
+name = ["in_valid", "in_data*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["out_valid", "out_data*"]
+modes = ["func"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*", "reg_ack", "reg_rdata*"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[goal]]
+figure = "bench_samples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 16
