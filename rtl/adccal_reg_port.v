@@ -1,0 +1,123 @@
+// Register port, reg_clk side
+
+module adccal_reg_port (
+  input  wire        reg_clk,
+  input  wire        reg_rst_n,
+  input  wire        core_clk,
+  input  wire        core_rst_n,
+  input  wire        reg_req,
+  input  wire        reg_we,
+  input  wire [9:0]  reg_addr,
+  input  wire [31:0] reg_wdata,
+  output wire        reg_ack,
+  output reg  [31:0] reg_rdata,
+  output wire        request_synced,
+  output reg         held_write,
+  output reg  [9:0]  held_address,
+  output reg  [31:0] held_data,
+  input  wire        acknowledge,
+  input  wire [31:0] read_data
+);
+
+  // Handshake states
+  localparam [1:0] STATE_IDLE    = 2'd0;
+  localparam [1:0] STATE_REQUEST = 2'd1;
+  localparam [1:0] STATE_DONE    = 2'd2;
+  localparam [1:0] STATE_RELEASE = 2'd3;
+
+  reg  [1:0] state;
+  reg        request;
+  reg        port_acknowledge;
+  reg  [1:0] settle;
+
+  wire       acknowledge_synced;
+  wire       ready;
+
+  // Pass the request into the core domain
+  adccal_sync #(
+    .WIDTH (1)
+  ) u_request_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .data_in  (request),
+    .data_out (request_synced)
+  );
+
+  // Pass the acknowledge back
+  adccal_sync #(
+    .WIDTH (1)
+  ) u_acknowledge_sync (
+    .clk      (reg_clk),
+    .rst_n    (reg_rst_n),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_synced)
+  );
+
+  // Wait after a port reset until the acknowledge synchroniser shows the core side again, because it restarts from zero.
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      settle <= 2'd0;
+    end else if (!settle[1]) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign ready = settle[1] & ~acknowledge_synced;
+
+  // Run the four-phase handshake
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      state            <= STATE_IDLE;
+      request          <= 1'b0;
+      port_acknowledge <= 1'b0;
+      reg_rdata        <= 32'd0;
+    end else begin
+      case (state)
+        STATE_IDLE: begin
+          if (reg_req & ready) begin
+            state   <= STATE_REQUEST;
+            request <= 1'b1;
+          end
+        end
+        STATE_REQUEST: begin
+          if (acknowledge_synced) begin
+            state            <= STATE_DONE;
+            port_acknowledge <= 1'b1;
+            reg_rdata        <= read_data;
+          end
+        end
+        STATE_DONE: begin
+          if (!reg_req) begin
+            state   <= STATE_RELEASE;
+            request <= 1'b0;
+          end
+        end
+        default: begin
+          if (!acknowledge_synced) begin
+            state            <= STATE_IDLE;
+            port_acknowledge <= 1'b0;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Clear the held command in a reset only once the request is down. The core side may still be sampling it.
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (!request) begin
+        held_write   <= 1'b0;
+        held_address <= 10'd0;
+        held_data    <= 32'd0;
+      end
+    end else if ((state == STATE_IDLE) & reg_req & ready) begin
+      held_write   <= reg_we;
+      held_address <= reg_addr;
+      held_data    <= reg_wdata;
+    end
+  end
+
+  // Drop the acknowledge as soon as the port reset arrives
+  assign reg_ack = port_acknowledge & reg_rst_n;
+
+endmodule

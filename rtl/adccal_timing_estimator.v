@@ -1,0 +1,427 @@
+// Timing mismatch estimator
+
+module adccal_timing_estimator #(
+  parameter DIFF_TAPS = 11
+) (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        start,
+  input  wire        timing_enable,
+  input  wire [5:0]  step_timing,
+  input  wire [63:0] offsets,
+  output wire        snapshot_read_enable,
+  output wire [7:0]  snapshot_read_address,
+  input  wire [47:0] snapshot_read_data,
+  input  wire        coefficient_write,
+  input  wire [1:0]  coefficient_write_index,
+  input  wire [15:0] coefficient_write_data,
+  output wire [47:0] coefficients,
+  output wire [63:0] estimates
+);
+
+  localparam HALF = (DIFF_TAPS - 1) / 2;
+  localparam LINE = (HALF >= 4) ? 2 * HALF : HALF + 4;
+
+  // Pass counts, by the pass_count value of the cycle: sample j is serialised
+  // in count j + 1, and sample i runs through the estimate select (i + H + 3),
+  // the gradient product (i + H + 9), the gradient shift (i + H + 10) and the
+  // update (i + H + 11).
+  localparam [10:0] LAST_COUNT = 11'd1034;
+  localparam [10:0] HALF_COUNT = DIFF_TAPS[11:1];
+  localparam [10:0] FIRST_SHIFT_COUNT = {HALF_COUNT[9:0], 1'b0} + 11'd32;
+  localparam [10:0] LAST_SHIFT_COUNT = 11'd1033;
+  localparam [1:0] ESTIMATE_LAG = HALF_COUNT[1:0] + 2'd3;
+  localparam [1:0] GRADIENT_LAG = HALF_COUNT[1:0];
+
+  localparam signed [16:0] SAMPLE_LARGEST = 17'sd32767;
+  localparam signed [16:0] SAMPLE_SMALLEST = -17'sd32768;
+  localparam signed [17:0] COEFFICIENT_LARGEST = 18'sd32767;
+  localparam signed [17:0] COEFFICIENT_SMALLEST = -18'sd32768;
+  localparam signed [18:0] UPDATE_LARGEST = 19'sd32767;
+  localparam signed [18:0] UPDATE_SMALLEST = -19'sd32768;
+  localparam signed [18:0] ROUNDED_LARGEST = 19'sd32767;
+  localparam signed [18:0] ROUNDED_SMALLEST = -19'sd32768;
+  localparam signed [36:0] GRADIENT_LARGEST = 37'sd131071;
+  localparam signed [36:0] GRADIENT_SMALLEST = -37'sd131072;
+  localparam [5:0] LONGEST_SHIFT = 6'd35;
+
+  integer position;
+  integer stage;
+
+  // Pass control
+  reg        running;
+  reg [10:0] pass_count;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      pass_count <= 11'd0;
+    end else if (start) begin
+      running <= 1'b1;
+      pass_count <= 11'd0;
+    end else if (running) begin
+      if (pass_count == LAST_COUNT)
+        running <= 1'b0;
+      else
+        pass_count <= pass_count + 11'd1;
+    end
+  end
+
+  // Read a snapshot word every fourth cycle
+  assign snapshot_read_enable = running & (pass_count[1:0] == 2'd0) & ~pass_count[10];
+  assign snapshot_read_address = pass_count[9:2];
+
+  // Serialise the word and remove the lane offset
+  wire [1:0] lane = pass_count[1:0] - 2'd1;
+
+  reg signed [11:0] raw_sample;
+  reg signed [15:0] lane_offset;
+
+  always @(*) begin
+    case (lane)
+      2'd0: begin
+        raw_sample = snapshot_read_data[11:0];
+        lane_offset = offsets[15:0];
+      end
+      2'd1: begin
+        raw_sample = snapshot_read_data[23:12];
+        lane_offset = offsets[31:16];
+      end
+      2'd2: begin
+        raw_sample = snapshot_read_data[35:24];
+        lane_offset = offsets[47:32];
+      end
+      default: begin
+        raw_sample = snapshot_read_data[47:36];
+        lane_offset = offsets[63:48];
+      end
+    endcase
+  end
+
+  wire signed [15:0] scaled_sample = {raw_sample, 4'd0};
+  wire signed [16:0] offset_removed = scaled_sample - lane_offset;
+
+  reg signed [15:0] sample_newest;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      sample_newest <= 16'sd0;
+    else if (offset_removed > SAMPLE_LARGEST)
+      sample_newest <= SAMPLE_LARGEST[15:0];
+    else if (offset_removed < SAMPLE_SMALLEST)
+      sample_newest <= SAMPLE_SMALLEST[15:0];
+    else
+      sample_newest <= offset_removed[15:0];
+  end
+
+  // Keep the samples of the window and the centre sample for the subtract
+  reg signed [15:0] sample_line [1:LINE];
+
+  always @(posedge clk) begin
+    for (position = 1; position <= LINE; position = position + 1) begin
+      if (!rst_n)
+        sample_line[position] <= 16'sd0;
+      else if (position == 1)
+        sample_line[position] <= sample_newest;
+      else
+        sample_line[position] <= sample_line[position - 1];
+    end
+  end
+
+  wire [DIFF_TAPS * 16 - 1:0] window;
+
+  assign window[DIFF_TAPS * 16 - 1 -: 16] = sample_newest;
+
+  genvar slot;
+  generate
+    for (slot = 0; slot < DIFF_TAPS - 1; slot = slot + 1) begin : gen_window
+      assign window[slot * 16 +: 16] = sample_line[2 * HALF - slot];
+    end
+  endgenerate
+
+  wire signed [17:0] derivative;
+
+  adccal_differentiator #(
+    .TAPS(DIFF_TAPS)
+  ) u_diff (
+    .clk(clk),
+    .rst_n(rst_n),
+    .window(window),
+    .derivative(derivative)
+  );
+
+  // Working coefficients
+  reg signed [15:0] coefficient_1;
+  reg signed [15:0] coefficient_2;
+  reg signed [15:0] coefficient_3;
+
+  wire signed [17:0] double_1 = {coefficient_1[15], coefficient_1, 1'b0};
+  wire signed [17:0] double_2 = {coefficient_2[15], coefficient_2, 1'b0};
+  wire signed [17:0] wide_3 = {{2{coefficient_3[15]}}, coefficient_3};
+
+  // Form the channel estimate of the sample whose product starts next
+  wire [1:0] estimate_channel = pass_count[1:0] - ESTIMATE_LAG;
+
+  reg signed [17:0] estimate_sum;
+  reg signed [15:0] estimate_selected;
+
+  always @(*) begin
+    case (estimate_channel)
+      2'd0: estimate_sum = double_1 + wide_3;
+      2'd1: estimate_sum = -double_2 - wide_3;
+      2'd2: estimate_sum = -double_1 + wide_3;
+      default: estimate_sum = double_2 - wide_3;
+    endcase
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      estimate_selected <= 16'sd0;
+    else if (estimate_sum > COEFFICIENT_LARGEST)
+      estimate_selected <= COEFFICIENT_LARGEST[15:0];
+    else if (estimate_sum < COEFFICIENT_SMALLEST)
+      estimate_selected <= COEFFICIENT_SMALLEST[15:0];
+    else
+      estimate_selected <= estimate_sum[15:0];
+  end
+
+  // Multiply the estimate by the derivative in two halves
+  reg signed [25:0] timing_high;
+  reg signed [26:0] timing_low;
+
+  wire signed [8:0] estimate_low = {1'b0, estimate_selected[7:0]};
+  wire signed [7:0] estimate_high = estimate_selected[15:8];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      timing_high <= 26'sd0;
+      timing_low <= 27'sd0;
+    end else begin
+      timing_high <= estimate_high * derivative;
+      timing_low <= estimate_low * derivative;
+    end
+  end
+
+  // Round and saturate the timing product
+  wire signed [33:0] timing_wide = {timing_high, 8'd0};
+  wire signed [33:0] timing_part = {{7{timing_low[26]}}, timing_low};
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire signed [33:0] timing_sum = timing_wide + timing_part + 34'sd16384;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire signed [18:0] timing_rounded = timing_sum[33:15];
+
+  reg signed [15:0] timing_term;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      timing_term <= 16'sd0;
+    else if (timing_rounded > ROUNDED_LARGEST)
+      timing_term <= ROUNDED_LARGEST[15:0];
+    else if (timing_rounded < ROUNDED_SMALLEST)
+      timing_term <= ROUNDED_SMALLEST[15:0];
+    else
+      timing_term <= timing_rounded[15:0];
+  end
+
+  // Subtract the timing term from the centre sample
+  wire signed [15:0] centre_sample = sample_line[HALF + 4];
+  wire signed [16:0] corrected_sum = centre_sample - timing_term;
+
+  reg signed [15:0] corrected_sample;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      corrected_sample <= 16'sd0;
+    else if (corrected_sum > SAMPLE_LARGEST)
+      corrected_sample <= SAMPLE_LARGEST[15:0];
+    else if (corrected_sum < SAMPLE_SMALLEST)
+      corrected_sample <= SAMPLE_SMALLEST[15:0];
+    else
+      corrected_sample <= corrected_sum[15:0];
+  end
+
+  wire signed [15:0] filtered;
+
+  adccal_highpass u_highpass (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sample(corrected_sample),
+    .filtered(filtered)
+  );
+
+  // Delay the derivative to meet the filtered sample eleven samples later
+  reg signed [17:0] derivative_line [1:16];
+
+  always @(posedge clk) begin
+    for (stage = 1; stage <= 16; stage = stage + 1) begin
+      if (!rst_n)
+        derivative_line[stage] <= 18'sd0;
+      else if (stage == 1)
+        derivative_line[stage] <= derivative;
+      else
+        derivative_line[stage] <= derivative_line[stage - 1];
+    end
+  end
+
+  // Multiply the filtered sample by the older derivative in two halves
+  wire [1:0] gradient_channel = pass_count[1:0] - GRADIENT_LAG;
+  wire signed [8:0] filtered_low = {1'b0, filtered[7:0]};
+  wire signed [7:0] filtered_high = filtered[15:8];
+  wire signed [17:0] derivative_older = derivative_line[16];
+
+  reg signed [25:0] gradient_high;
+  reg signed [26:0] gradient_low;
+  reg               single_negative;
+  reg               double_negative;
+  reg               double_second;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      gradient_high <= 26'sd0;
+      gradient_low <= 27'sd0;
+      single_negative <= 1'b0;
+      double_negative <= 1'b0;
+      double_second <= 1'b0;
+    end else begin
+      gradient_high <= filtered_high * derivative_older;
+      gradient_low <= filtered_low * derivative_older;
+      single_negative <= gradient_channel[0];
+      double_negative <= gradient_channel[0] ^ gradient_channel[1];
+      double_second <= gradient_channel[0];
+    end
+  end
+
+  // Keep the shift and its rounding half in local registers. Their inputs only
+  // change at a capture, so they are reloaded every cycle. Shifts above 35 give
+  // zero like 35 does, because the product stays below 2^33 in magnitude.
+  wire [5:0] shift_limited = (step_timing > LONGEST_SHIFT) ? LONGEST_SHIFT : step_timing;
+
+  reg [5:0]  shift;
+  reg [36:0] rounding_half;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      shift <= 6'd0;
+      rounding_half <= 37'd0;
+    end else begin
+      shift <= shift_limited;
+      rounding_half <= (shift_limited == 6'd0) ? 37'd0 : (37'd1 << (shift_limited - 6'd1));
+    end
+  end
+
+  // Round, shift and saturate the three gradients. A negative modulation value
+  // is applied as rnd(-v) = ~floor((v + ~h) >> s), with h the rounding half, so
+  // the product is formed once for both signs.
+  wire [36:0] single_bias = rounding_half ^ {37{single_negative}};
+  wire [36:0] double_bias = rounding_half ^ {37{double_negative}};
+
+  wire signed [36:0] gradient_wide = {{3{gradient_high[25]}}, gradient_high, 8'd0};
+  wire signed [36:0] gradient_part = {{10{gradient_low[26]}}, gradient_low};
+  wire signed [36:0] single_sum = gradient_wide + gradient_part + single_bias;
+  wire signed [36:0] double_sum = {gradient_wide[35:0], 1'b0} + {gradient_part[35:0], 1'b0} + double_bias;
+  wire signed [36:0] single_shifted = single_sum >>> shift;
+  wire signed [36:0] double_shifted = double_sum >>> shift;
+
+  reg signed [17:0] single_limited;
+  reg signed [17:0] double_limited;
+
+  always @(*) begin
+    if (single_shifted > GRADIENT_LARGEST)
+      single_limited = GRADIENT_LARGEST[17:0];
+    else if (single_shifted < GRADIENT_SMALLEST)
+      single_limited = GRADIENT_SMALLEST[17:0];
+    else
+      single_limited = single_shifted[17:0];
+
+    if (double_shifted > GRADIENT_LARGEST)
+      double_limited = GRADIENT_LARGEST[17:0];
+    else if (double_shifted < GRADIENT_SMALLEST)
+      double_limited = GRADIENT_SMALLEST[17:0];
+    else
+      double_limited = double_shifted[17:0];
+  end
+
+  wire signed [17:0] single_gradient = single_limited ^ {18{single_negative}};
+  wire signed [17:0] double_gradient = double_limited ^ {18{double_negative}};
+
+  reg signed [17:0] gradient_1;
+  reg signed [17:0] gradient_2;
+  reg signed [17:0] gradient_3;
+  reg               gradient_valid;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      gradient_1 <= 18'sd0;
+      gradient_2 <= 18'sd0;
+      gradient_3 <= 18'sd0;
+      gradient_valid <= 1'b0;
+    end else begin
+      gradient_1 <= double_second ? 18'sd0 : double_gradient;
+      gradient_2 <= double_second ? double_gradient : 18'sd0;
+      gradient_3 <= single_gradient;
+      gradient_valid <= running & timing_enable & (pass_count >= FIRST_SHIFT_COUNT) & (pass_count <= LAST_SHIFT_COUNT);
+    end
+  end
+
+  // Update the coefficients with their leak, or take a register write
+  wire signed [2:0] leak_1 = {coefficient_1[15], coefficient_1[15:14]} + {2'd0, coefficient_1[13]};
+  wire signed [2:0] leak_2 = {coefficient_2[15], coefficient_2[15:14]} + {2'd0, coefficient_2[13]};
+  wire signed [2:0] leak_3 = {coefficient_3[15], coefficient_3[15:14]} + {2'd0, coefficient_3[13]};
+  wire signed [18:0] update_1 = {{3{coefficient_1[15]}}, coefficient_1} - {{16{leak_1[2]}}, leak_1} + {gradient_1[17], gradient_1};
+  wire signed [18:0] update_2 = {{3{coefficient_2[15]}}, coefficient_2} - {{16{leak_2[2]}}, leak_2} + {gradient_2[17], gradient_2};
+  wire signed [18:0] update_3 = {{3{coefficient_3[15]}}, coefficient_3} - {{16{leak_3[2]}}, leak_3} + {gradient_3[17], gradient_3};
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      coefficient_1 <= 16'sd0;
+    else if (coefficient_write & (coefficient_write_index == 2'd0))
+      coefficient_1 <= coefficient_write_data;
+    else if (gradient_valid)
+      coefficient_1 <= (update_1 > UPDATE_LARGEST) ? UPDATE_LARGEST[15:0] : (update_1 < UPDATE_SMALLEST) ? UPDATE_SMALLEST[15:0] : update_1[15:0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      coefficient_2 <= 16'sd0;
+    else if (coefficient_write & (coefficient_write_index == 2'd1))
+      coefficient_2 <= coefficient_write_data;
+    else if (gradient_valid)
+      coefficient_2 <= (update_2 > UPDATE_LARGEST) ? UPDATE_LARGEST[15:0] : (update_2 < UPDATE_SMALLEST) ? UPDATE_SMALLEST[15:0] : update_2[15:0];
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      coefficient_3 <= 16'sd0;
+    else if (coefficient_write & (coefficient_write_index == 2'd2))
+      coefficient_3 <= coefficient_write_data;
+    else if (gradient_valid)
+      coefficient_3 <= (update_3 > UPDATE_LARGEST) ? UPDATE_LARGEST[15:0] : (update_3 < UPDATE_SMALLEST) ? UPDATE_SMALLEST[15:0] : update_3[15:0];
+  end
+
+  assign coefficients = {coefficient_3, coefficient_2, coefficient_1};
+
+  // Form the four channel estimates for the commit
+  wire signed [17:0] channel_sum_0 = double_1 + wide_3;
+  wire signed [17:0] channel_sum_1 = -double_2 - wide_3;
+  wire signed [17:0] channel_sum_2 = -double_1 + wide_3;
+  wire signed [17:0] channel_sum_3 = double_2 - wide_3;
+
+  reg signed [15:0] channel_estimate [0:3];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      channel_estimate[0] <= 16'sd0;
+      channel_estimate[1] <= 16'sd0;
+      channel_estimate[2] <= 16'sd0;
+      channel_estimate[3] <= 16'sd0;
+    end else begin
+      channel_estimate[0] <= (channel_sum_0 > COEFFICIENT_LARGEST) ? COEFFICIENT_LARGEST[15:0] : (channel_sum_0 < COEFFICIENT_SMALLEST) ? COEFFICIENT_SMALLEST[15:0] : channel_sum_0[15:0];
+      channel_estimate[1] <= (channel_sum_1 > COEFFICIENT_LARGEST) ? COEFFICIENT_LARGEST[15:0] : (channel_sum_1 < COEFFICIENT_SMALLEST) ? COEFFICIENT_SMALLEST[15:0] : channel_sum_1[15:0];
+      channel_estimate[2] <= (channel_sum_2 > COEFFICIENT_LARGEST) ? COEFFICIENT_LARGEST[15:0] : (channel_sum_2 < COEFFICIENT_SMALLEST) ? COEFFICIENT_SMALLEST[15:0] : channel_sum_2[15:0];
+      channel_estimate[3] <= (channel_sum_3 > COEFFICIENT_LARGEST) ? COEFFICIENT_LARGEST[15:0] : (channel_sum_3 < COEFFICIENT_SMALLEST) ? COEFFICIENT_SMALLEST[15:0] : channel_sum_3[15:0];
+    end
+  end
+
+  assign estimates = {channel_estimate[3], channel_estimate[2], channel_estimate[1], channel_estimate[0]};
+
+endmodule
