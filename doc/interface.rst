@@ -104,7 +104,8 @@ CTRL
 
 ``RUN`` runs rounds back to back. ``ONCE`` runs one round. ``APPLY`` makes the working values take
 effect without a round: it resynthesizes the waveform from the weights and commits. A write of 1
-to ``ONCE`` or ``APPLY`` while ``BUSY`` is set is ignored and sets ``WRITE_DROPPED``. ``ONCE``
+to ``ONCE`` or ``APPLY`` while ``BUSY`` is set is ignored and sets ``WRITE_DROPPED``, and the same
+write's ``RUN`` and enable bits are still taken. ``ONCE``
 has no effect while ``RUN`` is set. ``TIMING_EN``, ``OFFSET_EN`` and ``GAIN_EN`` enable the
 updates of those loops, and the bins are enabled in ``BIN_EN``.
 
@@ -138,7 +139,8 @@ enables during a round                      values latched at its capture, and t
 write to CTRL.RUN = 0 during a round        A round still waiting for its capture is cancelled;
                                             a round past its capture runs to its commit.
 write and estimator update on one           Cannot meet: the estimator writes only while BUSY
-coefficient or weight                       and the port only while not BUSY.
+coefficient or weight                       and the port only while not BUSY. Were they to
+                                            meet, the register write would win.
 a request during a core reset               Held at the port and performed once the core reset
                                             has ended, against the cleared registers.
 a request performed just before a core      May be performed a second time after the reset. A

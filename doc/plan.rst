@@ -86,8 +86,9 @@ the same direction and the value is the same as with the full g.
 Datapath
 --------
 
-The datapath advances every cycle. A word that enters with ``in_valid`` low enters as zeros, and
-its ``out_valid`` is low 14 cycles later. Latency is fixed at 14 cycles: a word sampled at one
+The datapath advances every cycle. A word that enters with ``in_valid`` low enters as raw zeros,
+so after a commit its output is the corrected zero word, and its ``out_valid`` is low 14 cycles
+later. Latency is fixed at 14 cycles: a word sampled at one
 rising edge of ``core_clk`` is sampled by the downstream block, at ``out_data``, 14 rising edges
 later. The specification's limit is 16.
 
@@ -184,20 +185,23 @@ Capture
 
 The raw snapshot holds the 48-bit words as sampled. The corrected snapshot holds the 64-bit output
 words of the same 256 words. The differentiator reaches two words beyond each end, so the capture
-needs ``in_valid`` high on words B-2 to B+257. If it is low on any of them, the capture stops and
-starts again at the first boundary after the invalid word at which the two words before that
-boundary were valid, and the round's later phases move by the same whole number of periods.
-``RESTARTS`` counts these restarts.
+needs ``in_valid`` high on words B-2 to B+257. If it is low on any of them, the attempt fails and
+the capture starts again at the first boundary after the invalid word at which the two words before
+that boundary were valid, and the round's later phases move by the same whole number of periods.
+``RESTARTS`` counts the failed attempts, including a first attempt that fails on word B-2 or B-1.
+Boundaries passed while waiting for two valid words add nothing.
 
-The bins, bin enables, loop enables and step shifts are latched at the start of each capture and
-held for the round, so a register write during a round takes effect at the next capture and a round
+The bins, bin enables, loop enables and step shifts are latched at the start of each capture
+attempt (the edge at which word B enters stage 1), together with ``BIN_FLAGS``, and held for the
+round. A register write during a round therefore takes effect at the next capture, and a round
 never mixes two settings.
 
 Timing pass
 ~~~~~~~~~~~
 
 The timing pass works on the 1,024 raw samples raw[i], i = 0 to 1,023, where sample i of the
-snapshot is lane i mod 4 of snapshot word i div 4. It first subtracts the current offset, because
+snapshot is lane i mod 4 of snapshot word i div 4. It first subtracts the working offset (the
+``OFFSET`` register, which equals the committed one unless you have written it since), because
 converter offsets put tones at fs/4 and fs/2 into the band that the filter passes:
 
 .. code-block:: text
@@ -269,7 +273,9 @@ same frequency doubles the loop gain and oscillates. A disabled bin keeps its we
 contributes nothing to the waveform, and its pass still takes its cycles. ``STATUS.BIN_FLAGS``
 shows each bin that was enabled but disabled by this rule.
 
-Pass 0 also sums, for each channel k over its 256 samples, ``S_k = Σ z`` and ``A_k = Σ |z|``.
+Pass 0 also sums, for each channel k over its 256 samples, ``S_k = Σ z`` and ``A_k = Σ |z|``,
+exactly and with |-32768| = 32768, even when bin 0 is disabled. A disabled bin in passes 1 to 7
+reads neither memory.
 
 Level update
 ~~~~~~~~~~~~
@@ -282,6 +288,7 @@ the mean magnitude over all channels and the channel's own, both scaled by their
    o_k = sat16(o_k - rnd_12(o_k) + sat18(rnd_(s_o)(S_k)))
    e_k = sat16(e_k - rnd_12(e_k) + sat18(rnd_(s_e)(A_0 + A_1 + A_2 + A_3 - 4·A_k)))
 
+The gradients are formed at the end of pass 0 with the step shifts latched for the round.
 ``CTRL.OFFSET_EN`` and ``CTRL.GAIN_EN`` enable these updates, and ``CTRL.TIMING_EN`` the timing
 pass's. A disabled loop keeps its values, leak included.
 
@@ -296,7 +303,8 @@ cycles a sample, and writes four samples into each word of the idle bank:
    acc  = Σ over enabled bins b of (W_cos,b·cos_b(n) + W_sin,b·sin_b(n))
    w[n] = sat16(rnd_22(acc))
 
-with cos_b(n) and sin_b(n) from the table at φ = (k_b·n) mod 512 as in the spur passes.
+with cos_b(n) and sin_b(n) from the table at φ = (k_b·n) mod 512 as in the spur passes. The sum
+is exact (44 bits), so only the final rounding and saturation lose bits.
 
 Commit
 ~~~~~~
@@ -314,15 +322,18 @@ Apply
 
 ``CTRL.APPLY`` makes the working values take effect without a round, after you have written
 coefficients, weights or levels while the estimator is stopped. Resynthesis starts at the first
-boundary B at least two cycles after the request, and the commit follows at B + 4,224.
+boundary B at least two cycles after the request, with the bins and bin enables latched at B, and
+the commit follows at B + 4,224. If ``APPLY`` and ``RUN`` are written together, the apply runs
+first and the rounds start after its commit.
 
 Busy
 ~~~~
 
-``STATUS.BUSY`` is set from the cycle after a request until the commit word has left stage 14, and
-stays set between rounds while ``RUN`` is set. Clearing ``RUN`` (with ``ONCE`` clear) while a round
-still waits for its capture cancels that round; a round whose capture has completed always runs to
-its commit.
+``STATUS.BUSY`` is set from the cycle after a request until the commit word has left stage 14 (it
+falls at B + 13,838 after a round), and stays set between rounds while ``RUN`` is set. Clearing
+``RUN`` cancels a round that ``RUN`` started until its capture completes at B + 257; after that the
+round runs to its commit. A ``ONCE`` round and an apply always run to their commit. ``ROUNDS``,
+``BANK_VALID`` and R0 to R3 change within ten cycles after the commit word enters stage 1.
 
 
 Resets
@@ -333,7 +344,9 @@ flip-flops and used synchronously, because no ASAP7 scan flip-flop has an asynch
 clock must therefore run during its reset, for at least three cycles. In test mode the pin drives
 the reset directly.
 
-A core reset alone clears the pipeline, the word phase, the estimator, every coefficient, weight,
+Both the assertion and the release of a reset pass the two synchroniser flip-flops, so the
+registers are cleared from the second edge after the pin is first sampled low, and the outputs are
+zero from the third. A core reset alone clears the pipeline, the word phase, the estimator, every coefficient, weight,
 offset, gain and channel estimate, and the configuration registers. During it ``out_valid`` and
 ``out_data`` are zero. The memories keep their contents, but no bank is active until the first
 commit. A register request that meets a core reset is held and performed once the reset has ended,

@@ -1,0 +1,106 @@
+{
+ "top": "adccal",
+ "files": [
+  "rtl/adccal_sync.v",
+  "rtl/adccal_reset_sync.v",
+  "rtl/adccal_clock_gate.v",
+  "rtl/adccal_sram_128x64.v",
+  "rtl/adccal_sram_256x64.v",
+  "rtl/adccal_sram_256x32.v",
+  "rtl/adccal_pipe_control.v",
+  "rtl/adccal_front_end.v",
+  "rtl/adccal_window.v",
+  "rtl/adccal_differentiator.v",
+  "rtl/adccal_timing_correct.v",
+  "rtl/adccal_spur_subtract.v",
+  "rtl/adccal_wave_reader.v",
+  "rtl/adccal_snapshot.v",
+  "rtl/adccal_highpass.v",
+  "rtl/adccal_timing_estimator.v",
+  "rtl/adccal_spur_correlator.v",
+  "rtl/adccal_level_estimator.v",
+  "rtl/adccal_wave_synth.v",
+  "rtl/adccal_table.v",
+  "rtl/adccal_sequencer.v",
+  "rtl/adccal_regfile.v",
+  "rtl/adccal_reg_port.v",
+  "rtl/adccal.v"
+ ],
+ "inc": [
+  "rtl"
+ ],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "reg_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "reg_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "adccal_tb",
+  "files": [
+   "tb/adccal_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=back_to_back",
+   "+test=dr1_fullscale",
+   "+test=dr2_leak",
+   "+test=dr3_offsets",
+   "+test=dr5_bins",
+   "+test=dr6_commit",
+   "+test=dr7_midround",
+   "+test=dr9_capture",
+   "+test=core_reset",
+   "+test=reg_reset"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/plan.rst",
+ "model": "model/adccal_model.py",
+ "macros": [
+  "fakeram7_128x64",
+  "fakeram_256x64",
+  "fakeram7_256x32"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/config.mk",
+  "sdc": [
+   "constraints/adccal_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_samples_per_cycle",
+  "claimed": 4.0
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": [
+   "Adaptive Calibration of Frequency Response Mismatches in Time-Interleaved Analog-to-Digital Converters, chapter 3",
+   "LMS-Based Identification and Compensation of Timing Mismatches in a Two-Channel Time-Interleaved Analog-to-Digital Converter, section III"
+  ]
+ }
+}

@@ -1,0 +1,50 @@
+Design review findings
+======================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases
+through it and recomputing its budgets. Each finding below was shown with a failing case, and the
+specification now carries its fix. The last column names the bench run (``+test=NAME``) or the
+layout run that covers it.
+
+=====  ========  ==============================================  ===================================  =====================
+id     severity  failing case                                    fix                                  covered by
+=====  ========  ==============================================  ===================================  =====================
+DR-1   high      d held in Q12.4 clipped at 2048. A full-scale   d is 18-bit Q13.4 in all five        dr1_fullscale
+                 tone at 0.6π gives a peak d of 3,814 LSB, and   differentiators, the product is
+                 the worst image rose from -77.9 to -49.4 dBc.   16 × 18 and only t saturates.
+DR-2   high      A truncated leak ``c >>> LEAK`` moves every     The leak rounds half up,             dr2_leak
+                 small negative value up one LSB an update. A    ``c - rnd_LEAK(c)``, in the RTL and
+                 coefficient with true value -300 LSB settled    the model.
+                 at +7.
+DR-3   high      Offsets of (3, -1, 1, -3) LSB put a tone at     The timing pass subtracts the        dr3_offsets
+                 fs/2 into the high-pass band and biased the     current o_k from each raw sample.
+                 coefficients to about 0.007 with no timing
+                 mismatch.
+DR-4   high      Counted from the read of the word holding       The delay counts from the read of    back_to_back
+                 sample n, lane 3 needs y[n+5] two words later,  the word holding y[n+H], with a
+                 so the update could not land within 14 cycles.  budget of 14 edges and no transport
+                                                                 register before the estimator.
+DR-5   high      A bin at 128 is the per-channel pattern that    A bin at 0 or 128, or at an index    dr5_bins
+                 the offset loops also integrate, and the fs/4   that a lower enabled bin holds, is
+                 residual alternated or grew. A duplicate bin    disabled and flagged in
+                 doubles the loop gain the same way.             ``BIN_FLAGS``.
+DR-6   medium    The differentiator windows around the commit    Each value switches at its own       dr6_commit
+                 word mix old and new front-end values, so a     stage when the commit marker
+                 single switch point failed bit-exact checks.    reaches it, and the model does the
+                                                                 same.
+DR-7   medium    Rewriting a bin mid-round split the waveform    Bins, enables and step shifts are    dr7_midround
+                 and cancelled the old bin in half of each       latched at the capture and held for
+                 period for a whole round.                       the round.
+DR-8   medium    Region widths of 15 + 110 + 175 µm filled the   The bank column (about 19 µm)        first floorplan and
+                 strip and left no room for the 43.2 µm bank     comes out of the estimator region.   placement run, with
+                 stack.                                                                               per-region density
+DR-9   medium    Only the 256 captured words were checked for    ``in_valid`` must also be high on    dr9_capture
+                 ``in_valid``, but the differentiator reaches    the two words before and after the
+                 two words beyond them, and a capture with an    capture, or it restarts.
+                 invalid neighbour corrupted up to 14.5 LSB.
+=====  ========  ==============================================  ===================================  =====================
+
+The budgets that the review recomputed and found to hold are derived in the specification: the
+macro area of 2,478 µm², the 300 × 60 µm core at 53%, the pin counts of 50 south, 65 north and
+98 west, port delays with over 300 ps of slack at SS, the memories' clock-to-output of 240 ps
+with the 10% derate, the 14-cycle latency, and a round of 13,824 cycles to its commit.
