@@ -142,6 +142,8 @@ class Case:
         self.add(Operation(start, model.PORT_RESET, 0, length, 0))
         release = start + 10 * length
         self.add(Operation(release, model.WAIT, 0, 0, 0))
+        # let the next access start at the release itself
+        self.cursor = release
         return release
 
     def load_table(self, entries, after=0):
