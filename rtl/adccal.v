@@ -19,7 +19,10 @@ module adccal #(
   output wire [31:0] reg_rdata,
   input  wire        scan_en,
   input  wire        test_mode,
+  // The scan inputs stay unread until the chains are stitched after placement.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  wire [7:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output wire [7:0]  scan_out
 );
 
@@ -98,12 +101,13 @@ module adccal #(
   wire          synth_start;
   wire [1:0]    table_owner;
 
-  // Pipeline control
+  // Pipeline control, of which only some stages are used here
   wire [6:0]    phase;
-  wire          boundary;
   wire          commit_taken;
+  /* verilator lint_off UNUSEDSIGNAL */
   wire [14:1]   stage_valid;
   wire [14:1]   stage_marker;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Datapath words
   wire [47:0]   raw_word;
@@ -348,7 +352,6 @@ module adccal #(
     .in_valid       (in_valid),
     .commit_request (commit_request),
     .phase          (phase),
-    .boundary       (boundary),
     .commit_taken   (commit_taken),
     .stage_valid    (stage_valid),
     .stage_marker   (stage_marker),

@@ -6,7 +6,6 @@ module adccal_pipe_control (
   input  wire        in_valid,
   input  wire        commit_request,
   output reg  [6:0]  phase,
-  output reg         boundary,
   output wire        commit_taken,
   output reg  [14:1] stage_valid,
   output reg  [14:1] stage_marker,
@@ -24,10 +23,8 @@ module adccal_pipe_control (
   always @(posedge clk) begin
     if (!rst_n) begin
       phase <= 7'd127;
-      boundary <= 1'b0;
     end else begin
       phase <= phase + 7'd1;
-      boundary <= phase_wraps;
     end
   end
 

@@ -22,12 +22,12 @@ module adccal_timing_estimator #(
   localparam HALF = (DIFF_TAPS - 1) / 2;
   localparam LINE = (HALF >= 4) ? 2 * HALF : HALF + 4;
 
-  // Pass counts, by the pass_count value of the cycle: sample j is serialised
-  // in count j + 1, and sample i runs through the estimate select (i + H + 3),
-  // the gradient product (i + H + 9), the gradient shift (i + H + 10) and the
-  // update (i + H + 11).
-  localparam [10:0] LAST_COUNT = 11'd1034;
+  // A pass counts its cycles from 0 after the start pulse. Sample j is
+  // serialised in count j + 1, and sample i has its estimate selected in count
+  // i + H + 3, its gradient product in i + H + 9, its gradient shift in
+  // i + H + 10 and its update in i + H + 11. Samples H + 22 to 1023 - H update.
   localparam [10:0] HALF_COUNT = DIFF_TAPS[11:1];
+  localparam [10:0] LAST_COUNT = 11'd1034;
   localparam [10:0] FIRST_SHIFT_COUNT = {HALF_COUNT[9:0], 1'b0} + 11'd32;
   localparam [10:0] LAST_SHIFT_COUNT = 11'd1033;
   localparam [1:0] ESTIMATE_LAG = HALF_COUNT[1:0] + 2'd3;
@@ -159,7 +159,9 @@ module adccal_timing_estimator #(
   wire signed [17:0] double_2 = {coefficient_2[15], coefficient_2, 1'b0};
   wire signed [17:0] wide_3 = {{2{coefficient_3[15]}}, coefficient_3};
 
-  // Form the channel estimate of the sample whose product starts next
+  // Form the channel estimate of the sample whose product starts next. It loads
+  // one edge after the update of the sample nine places earlier and before the
+  // update of the next one, which is the loop's update offset.
   wire [1:0] estimate_channel = pass_count[1:0] - ESTIMATE_LAG;
 
   reg signed [17:0] estimate_sum;
@@ -344,6 +346,7 @@ module adccal_timing_estimator #(
   wire signed [17:0] single_gradient = single_limited ^ {18{single_negative}};
   wire signed [17:0] double_gradient = double_limited ^ {18{double_negative}};
 
+  // Route the gradients to their coefficients and mark the samples that update
   reg signed [17:0] gradient_1;
   reg signed [17:0] gradient_2;
   reg signed [17:0] gradient_3;
