@@ -148,7 +148,8 @@ reset                                       write then leaves its value in the c
 a request during a register-port reset      Not taken. ``reg_ack`` stays low until the port is
                                             out of reset and the core side is idle.
 a request cut by a register-port reset      Either performed once or not at all; the order is
-                                            free. ``reg_ack`` falls with the reset.
+                                            free. ``reg_ack`` falls at the third ``reg_clk``
+                                            edge after the pin is first sampled low.
 a request in the first cycle after a        Taken once the synchroniser has released the port,
 register-port reset ends                    two ``reg_clk`` cycles later, and completed.
 a request in the first cycle after a core   Performed in the first core cycle out of reset.

@@ -353,8 +353,9 @@ commit. A register request that meets a core reset is held and performed once th
 against the cleared registers. A request already performed just before the reset may be performed
 a second time, which leaves the register with the written value.
 
-A register-port reset alone clears only the port's side: ``reg_ack`` falls and any request in
-progress is dropped at the port. The core side completes its half of the handshake, and the port
+A register-port reset alone clears only the port's side: ``reg_ack`` falls, driven from its
+register alone so that no path runs from the reset pin to an output in test mode, and any request
+in progress is dropped at the port. The core side completes its half of the handshake, and the port
 accepts no new request until the core side is idle again, which takes at most five ``reg_clk``
 cycles. The datapath and the estimator are unaffected. No port accepts a transfer while the logic
 behind it is in reset.

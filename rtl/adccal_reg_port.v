@@ -117,7 +117,7 @@ module adccal_reg_port (
     end
   end
 
-  // Drop the acknowledge as soon as the port reset arrives
-  assign reg_ack = port_acknowledge & reg_rst_n;
+  // Drive the acknowledge from its register alone, because in test mode the reset comes straight from the pin
+  assign reg_ack = port_acknowledge;
 
 endmodule
