@@ -1,0 +1,63 @@
+# ADCCAL flow settings, by stage
+
+# Design
+export DESIGN_TOP = adccal
+export DESIGN_MACROS = fakeram7_128x64 fakeram_256x64 fakeram7_256x32
+export DESIGN_MACRO_COUNT = 5
+export RTL_DIR = rtl
+export RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.v $(RTL_DIR)/*.sv))
+export RTL_INCLUDES = $(sort $(wildcard $(RTL_DIR)/*.vh $(RTL_DIR)/*.svh))
+export FLOW_SDC = constraints/adccal_func.sdc
+export SHIFT_SDC = constraints/adccal_shift.sdc
+export BUILD_DIR = build/adccal
+export FLOW_THREADS = 4
+
+# Synthesis
+export SYNTH_VT = LVT RVT
+export SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# Floorplan
+export CELL_VT = $(SYNTH_VT)
+export CORE_UTILIZATION = 53
+export CORE_UTILIZATION_TOLERANCE = 1.0
+export CORE_ASPECT = 5
+export CORE_WIDTH =
+export CORE_HEIGHT =
+export CORE_MARGIN = 1.08
+export REGION_WIDTHS = 15 110 19 156
+# The placer fences every region, and fenced lanes cost the update loops 60 to 200 ps
+# at global placement, so the lane guides are off.
+export LANE_GUIDES = 0
+export LANE_REGION_TYPE = INCLUSIVE
+export LANE_PATTERNS = u_front%.* u_diff%.* u_tcorr%.* u_spur%.* u_window.lane_copy\\[%\\].*
+export MACRO_HALO = 2
+export MACRO_PIN_CHANNEL = 4
+export MACRO_BANK_UPPER = u_wave.u_bank0.*
+export MACRO_BANK_LOWER = u_wave.u_bank1.*
+export MACRO_RAW = u_snap.u_raw.*
+export MACRO_CORRECTED = u_snap.u_cor.*
+export MACRO_CORRECTED_OFFSET = 62
+export MACRO_TABLE = u_table.u_ram.*
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export PIN_LAYER_H = M4
+export PIN_LAYER_V = M5
+# M1 carries the cells' pins and rails, so signal routes start on M2.
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
+
+# Power grid
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 5.4
+export PDN_M7_PITCH = 10.8
+export PDN_M8_PITCH = 10.8
+export PDN_M9_PITCH = 21.6
+
+# Global placement and scan stitching
+export PLACE_DENSITY = 0.65
+export PLACE_SEED = 1
+export PORT_BUFFER = BUFx4_ASAP7_75t_R
+export SCAN_CHAINS = 8
+export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
+export SCAN_REPORT = $(BUILD_DIR)/scan_chains.txt

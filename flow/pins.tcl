@@ -1,0 +1,45 @@
+# Pin placement
+
+proc bus_bits {name first last} {
+    set bits {}
+    for {set bit $first} {$bit <= $last} {incr bit} {
+        lappend bits "$name\[$bit\]"
+    }
+    return $bits
+}
+
+set die_right [expr {$core_right + $margin}]
+set die_top [expr {$core_top + $margin}]
+
+# Samples of lane k over its own quarter, inputs south and outputs north
+for {set lane 0} {$lane < 4} {incr lane} {
+    set left [expr {$datapath_x + $lane * $lane_width + 1.0}]
+    set right [expr {$datapath_x + ($lane + 1) * $lane_width - 1.0}]
+    set inputs [bus_bits in_data [expr {12 * $lane}] [expr {12 * $lane + 11}]]
+    set outputs [bus_bits out_data [expr {16 * $lane}] [expr {16 * $lane + 15}]]
+    if {$lane == 0} {
+        set inputs [linsert $inputs 0 in_valid]
+        set outputs [linsert $outputs 0 out_valid]
+    }
+    set_io_pin_constraint -pin_names $inputs -region bottom:$left-$right -group -order
+    set_io_pin_constraint -pin_names $outputs -region top:$left-$right -group -order
+}
+
+# Register port, resets and test pins on the west edge
+set port_pins [concat reg_clk reg_rst_n reg_req reg_we [bus_bits reg_addr 0 9] \
+    [bus_bits reg_wdata 0 31] reg_ack [bus_bits reg_rdata 0 31]]
+set_io_pin_constraint -pin_names $port_pins -region left:* -group -order
+set test_pins [list core_rst_n test_mode scan_en]
+for {set chain 0} {$chain < 8} {incr chain} {
+    lappend test_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -pin_names $test_pins -region left:* -group -order
+
+# Core clock at the middle of the south edge
+set track_pitch 0.048
+set track_offset 0.012
+set clock_x [expr {$track_offset + round(($die_right / 2.0 - $track_offset) / $track_pitch) * $track_pitch}]
+place_pin -pin_name core_clk -layer $::env(PIN_LAYER_V) -location [list $clock_x 0] \
+    -pin_size {0.024 0.5}
+
+place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks

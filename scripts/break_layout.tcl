@@ -1,0 +1,25 @@
+#!/usr/bin/env tclsh
+# Broken layout for the floorplan check
+
+# Turn the raw snapshot by 90 degrees and move out_data[0] to the south edge
+lassign $argv source target
+set file [open $source]
+set text [read $file]
+close $file
+
+set count [regsub {(- u_snap\.u_raw\.u_mem fakeram_256x64 \+ FIXED \( -?\d+ -?\d+ \) )\S+} $text {\1E} text]
+if {$count != 1} {
+    error "raw snapshot not found in $source"
+}
+set start [string first "- out_data\[0\] + NET" $text]
+set end [string first ";" $text $start]
+set pin [string range $text $start $end]
+if {![regsub {PLACED \( (-?\d+) -?\d+ \) \S+} $pin {PLACED ( \1 0 ) N} moved]} {
+    error "out_data\[0\] not found in $source"
+}
+set text [string replace $text $start $end $moved]
+
+set file [open $target w]
+puts -nonewline $file $text
+close $file
+puts "Wrote $target: u_snap.u_raw.u_mem turned to R270 (E), out_data\[0\] moved to the south edge"
