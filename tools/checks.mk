@@ -1,4 +1,4 @@
 # Simulator commands of the project's own checks
 
 SIM_TOOL ?= poppy
-SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(CHECK_THREADS)
+SIM_RUN = $(SIM_TOOL) sim -nospecify --threads $(OWN_THREADS)

@@ -26,7 +26,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the source
-read_rtl -top $top -include $::env(RTL_DIR) {*}$::env(RTL_FILES)
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach setting $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $setting
+    }
+}
+read_rtl -top $top -include $::env(RTL_DIR) {*}$parameters {*}$::env(RTL_FILES)
 
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
