@@ -16,6 +16,13 @@ proc place_macro_at {pattern x top orient} {
     set master [$inst getMaster]
     set height [expr {double([$master getHeight]) / $dbu}]
     set y [expr {$top - $height}]
+
+    # Snap down to a multiple of the M4 pitch, because the M4 tracks and the macro's M4 pins
+    # both start 0.012 um above their origins, and a pin off its track has no access point
+    set m4 [[ord::get_db_tech] findLayer M4]
+    set grid [[ord::get_db_block] findTrackGrid $m4]
+    set pitch [expr {double([lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]) / $dbu}]
+    set y [expr {floor($y / $pitch + 1e-6) * $pitch}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     puts [format "Macro %s (%s) at %.3f %.3f %s" [$inst getName] [$master getName] $x $y $orient]
