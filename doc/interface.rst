@@ -71,29 +71,31 @@ Register map
 Addresses are word addresses. Unused bits read as zero and ignore writes. Signed fields are
 sign-extended to 32 bits on read, and a write takes only the field's own bits.
 
-=======  ==============  ====  =====================================================================
-address  name            type  fields
-=======  ==============  ====  =====================================================================
-0x000    CTRL            RW    [0] RUN, [1] ONCE (write 1, reads 0), [2] APPLY (write 1, reads 0),
-                               [4] TIMING_EN, [5] OFFSET_EN, [6] GAIN_EN
-0x001    STATUS          RO/   [0] BUSY, [1] BANK_VALID, [2] WRITE_DROPPED (write 1 to clear),
-                         W1C   [3] READ_BUSY (write 1 to clear), [15:8] BIN_FLAGS,
-                               [31:16] ROUNDS
-0x002    STEP            RW    [5:0] s_t, [13:8] s_w, [20:16] s_o, [28:24] s_e
-0x003    BIN_EN          RW    [7:0] enable of bins 0 to 7
-0x004    RESTARTS        RO    [15:0] captures restarted for an invalid word, wraps
-0x005    INFO            RO    [7:0] DIFF_TAPS, [15:8] latency in cycles (14)
-0x008-F  BIN0 to BIN7    RW    [7:0] bin index k_b, in units of fs/512
-0x010-2  C1 to C3        RW*   [15:0] timing coefficient, Q0.15
-0x014-7  OFFSET0 to 3    RW*   [15:0] o_k, Q12.4
-0x018-B  GAIN0 to 3      RW*   [15:0] e_k, Q0.15
-0x01C-F  R0 to R3        RO    [15:0] committed channel timing estimate r_k, Q0.15
-0x020-2F WEIGHT          RW*   [23:0] 0x020 + 2b: cosine weight of bin b; 0x021 + 2b: sine
-                               weight; Q12.11
-0x100-1FF TABLE          RW*   entry i = address - 0x100: [15:0] cos(πi/256), [31:16] sin(πi/256),
-                               Q0.15 each
-others                   —     read as zero, writes ignored
-=======  ==============  ====  =====================================================================
+=========  =============  =====  ==================================================================
+address    name           type   fields
+=========  =============  =====  ==================================================================
+0x000      CTRL           RW     [0] RUN, [1] ONCE (write 1, reads 0), [2] APPLY (write 1, reads
+                                 0), [4] TIMING_EN, [5] OFFSET_EN, [6] GAIN_EN
+0x001      STATUS         RO,    [0] BUSY, [1] BANK_VALID, [2] WRITE_DROPPED (write 1 to clear),
+                          W1C    [3] READ_BUSY (write 1 to clear), [15:8] BIN_FLAGS,
+                                 [31:16] ROUNDS
+0x002      STEP           RW     [5:0] s_t, [13:8] s_w, [20:16] s_o, [28:24] s_e
+0x003      BIN_EN         RW     [7:0] enable of bins 0 to 7
+0x004      RESTARTS       RO     [15:0] failed capture attempts, wraps
+0x005      INFO           RO     [7:0] DIFF_TAPS, [15:8] latency in cycles (14)
+0x008-00F  BIN0 to BIN7   RW     [7:0] bin index k_b, in units of fs/512
+0x010-012  C1 to C3       RW*    [15:0] timing coefficient, Q0.15
+0x014-017  OFFSET0 to 3   RW*    [15:0] o_k, Q12.4
+0x018-01B  GAIN0 to 3     RW*    [15:0] e_k, Q0.15
+0x01C-01F  R0 to R3       RO     [15:0] committed channel timing estimate r_k, Q0.15
+0x020-02F  WEIGHT         RW*    [23:0] 0x020 + 2b: cosine weight of bin b; 0x021 + 2b: sine
+                                 weight; Q12.11
+0x100-1FF  TABLE          RW*    entry i = address - 0x100: [15:0] cos(πi/256), [31:16]
+                                 sin(πi/256), Q0.15 each
+others     —              —      read as zero, writes ignored
+=========  =============  =====  ==================================================================
+
+RW* registers take writes only while ``BUSY`` is clear (see the table of requests that meet).
 
 A core reset clears every register to zero. The table and the snapshots are memories and keep
 their contents. C1 to C3, OFFSET, GAIN and WEIGHT hold the estimator's working values, which the

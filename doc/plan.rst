@@ -274,7 +274,7 @@ contributes nothing to the waveform, and its pass still takes its cycles. ``STAT
 shows each bin that was enabled but disabled by this rule.
 
 Pass 0 also sums, for each channel k over its 256 samples, ``S_k = Σ z`` and ``A_k = Σ |z|``,
-exactly and with |-32768| = 32768, even when bin 0 is disabled. A disabled bin in passes 1 to 7
+exactly and with the magnitude of -32768 taken as 32768, even when bin 0 is disabled. A disabled bin in passes 1 to 7
 reads neither memory.
 
 Level update
@@ -346,7 +346,14 @@ the reset directly.
 
 Both the assertion and the release of a reset pass the two synchroniser flip-flops, so the
 registers are cleared from the second edge after the pin is first sampled low, and the outputs are
-zero from the third. A core reset alone clears the pipeline, the word phase, the estimator, every coefficient, weight,
+zero from the third.
+
+At power-up both resets are asserted together, and ``core_rst_n`` must stay low until
+``reg_rst_n`` has been low for at least three ``reg_clk`` cycles. The port's registers power up
+unknown, and a core side that leaves reset before the port's reset has acted can take a random
+power-up request for a real one and perform one spurious register access.
+
+A core reset alone clears the pipeline, the word phase, the estimator, every coefficient, weight,
 offset, gain and channel estimate, and the configuration registers. During it ``out_valid`` and
 ``out_data`` are zero. The memories keep their contents, but no bank is active until the first
 commit. A register request that meets a core reset is held and performed once the reset has ended,
@@ -378,13 +385,14 @@ unit's gate is open while its phase of the round runs and when a register write 
 Clocks and timing
 -----------------
 
-=========  ======  ===========================================  =================================
-clock      period  source                                       ports timed to it
-=========  ======  ===========================================  =================================
-core_clk   1.0 ns  converter word clock, south edge, middle     in_valid, in_data (0.40 ns in),
-                                                                out_valid, out_data (0.45 ns out)
-reg_clk    10 ns   register-port clock, west edge, asynchronous reg_* (5 ns each way)
-=========  ======  ===========================================  =================================
+=========  ======  =================================  =============================================
+clock      period  source                             ports timed to it
+=========  ======  =================================  =============================================
+core_clk   1.0 ns  converter word clock, south edge,  in_valid and in_data (0.40 ns in), out_valid
+                   middle                             and out_data (0.45 ns out)
+reg_clk    10 ns   register-port clock, west edge,    reg_* (5 ns each way)
+                   asynchronous
+=========  ======  =================================  =============================================
 
 Timing is signed off at SS, 0.63 V, 100 °C with 5% OCV on cells and nets and 10% on the memories,
 whose Liberty is typical only, with setup uncertainty 30 ps and hold uncertainty 8 ps, and hold
