@@ -148,8 +148,14 @@ module adccal_level_estimator (
       offset_gradient <= 72'd0;
       gain_gradient <= 72'd0;
     end else if (shifted_valid) begin
-      offset_gradient[18 * shifted_channel +: 18] <= offset_saturated;
-      gain_gradient[18 * shifted_channel +: 18] <= gain_saturated;
+      // Write through constant indices, as the sums do. Yosys turns a variable part-select
+      // write into a shift by a negative amount, which Verilator reads wrongly.
+      for (channel = 0; channel < 4; channel = channel + 1) begin
+        if (shifted_channel == channel[1:0]) begin
+          offset_gradient[18 * channel +: 18] <= offset_saturated;
+          gain_gradient[18 * channel +: 18] <= gain_saturated;
+        end
+      end
     end
   end
 

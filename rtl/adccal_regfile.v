@@ -66,6 +66,7 @@ module adccal_regfile #(
   reg         write_dropped;
   reg         read_busy;
   reg  [31:0] register_value;
+  integer     entry;
 
   wire        low_page;
   wire        select_ctrl;
@@ -199,8 +200,11 @@ module adccal_regfile #(
       if (select_bin_enable) begin
         bin_enable <= command_data[7:0];
       end
-      if (select_bin) begin
-        bin_index[8*command_address[2:0] +: 8] <= command_data[7:0];
+      // Write the bin entry through constant indices. Yosys turns a variable part-select
+      // write into a shift by a negative amount, which Verilator reads wrongly.
+      for (entry = 0; entry < 8; entry = entry + 1) begin
+        if (select_bin & (command_address[2:0] == entry[2:0]))
+          bin_index[8 * entry +: 8] <= command_data[7:0];
       end
     end
   end
