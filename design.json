@@ -74,7 +74,8 @@
    "+test=dr7_midround",
    "+test=dr9_capture",
    "+test=core_reset",
-   "+test=reg_reset"
+   "+test=reg_reset",
+   "+test=limits"
   ],
   "timescale": "1ns/1ps"
  },

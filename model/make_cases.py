@@ -862,6 +862,93 @@ def case_reg_reset():
     return case
 
 
+LIMIT_BINS = [32, 64, 96, 160, 192, 224, 16, 48]
+# Entry 48 holds the most negative cosine and sine, which bins 16 and 48 negate at phase 304.
+LIMIT_ENTRY = 48
+LIMIT_ENTRY_VALUE = 0x80008000
+LIMIT_OFFSETS = (-400, 400, -400, 400)
+LIMIT_GAINS = (3000, 3000, 3000, 3000)
+LIMIT_COEFFICIENTS = (20000, -20000, 10000)
+LIMIT_WEIGHTS = {0: (-2000000, 5000000), 6: (-1000000, 3000000)}
+LIMIT_STEPS = (step_value(timing=2, weight=14, offset=2, gain=2), step_value(timing=40, weight=3, offset=2, gain=2))
+
+
+def case_limits():
+    case = Case("limits")
+    # Saturate the sample paths with a full-scale fs/2 component, and raise the derivative with a tone near fs/2
+    converter = signals.Converter(tones=[(0.5, 1800, 0.0), (461 / 1024, 400, 0.7)], noise=0.3, seed=21)
+    case.signal(converter)
+    for entry in entries_for(LIMIT_BINS + [0]):
+        case.write(TABLE_BASE + entry, LIMIT_ENTRY_VALUE if entry == LIMIT_ENTRY else table_value(entry))
+        case.loaded.add(entry)
+    for b, index in enumerate(LIMIT_BINS):
+        case.write(BIN_BASE + b, index)
+    case.write(BIN_EN, 0xFF)
+    for k in range(4):
+        case.write(OFFSET_BASE + k, LIMIT_OFFSETS[k])
+        case.write(GAIN_BASE + k, LIMIT_GAINS[k])
+    case.write_coefficients(LIMIT_COEFFICIENTS)
+    for b, values in LIMIT_WEIGHTS.items():
+        case.write_weights(b, values)
+    case.write(STEP, LIMIT_STEPS[0])
+
+    # first round, one period late after an invalid word
+    start = case.ctrl(RUN | TIMING_EN | OFFSET_EN | GAIN_EN)
+    first = case.boundary(start)
+    case.invalid_word(first - 1)
+    capture = first + PERIOD
+    case.read(RESTARTS, case.cycle(capture + model.CAPTURE_LAST + 50))
+    case.read_coefficients(case.cycle(capture + model.TIMING_END + 50))
+
+    # the second round takes other steps and leaves the gain loop off
+    case.write(STEP, LIMIT_STEPS[1])
+    case.write(CTRL, RUN | TIMING_EN | OFFSET_EN)
+    case.read_weights(range(model.BINS), case.cycle(capture + model.LEVEL_END + 50))
+    case.read_levels()
+    case.read_estimates(case.cycle(capture + model.ROUND_COMMIT + model.LATENCY + 30))
+    case.read(STATUS)
+
+    # second round, also one period late, and the last
+    second = capture + model.ROUND_REPEAT
+    case.invalid_word(second - 1)
+    second_capture = second + PERIOD
+    case.read(RESTARTS, case.cycle(second_capture + model.CAPTURE_LAST + 50))
+    case.write(CTRL, TIMING_EN | OFFSET_EN, case.cycle(second_capture + model.CAPTURE_LAST + 100))
+    case.read_coefficients(case.cycle(second_capture + model.TIMING_END + 50))
+    case.read_weights(range(model.BINS), case.cycle(second_capture + model.LEVEL_END + 50))
+    case.read_levels()
+    case.read_estimates(case.cycle(second_capture + model.ROUND_COMMIT + model.LATENCY + 30))
+    case.read(STATUS)
+
+    # a round cancelled while it waits for valid words
+    start = case.ctrl(RUN | TIMING_EN)
+    waiting = case.boundary(start)
+    for word in range(waiting - 8, waiting + 600):
+        case.invalid_word(word)
+    case.write(CTRL, TIMING_EN, case.cycle(waiting + 200))
+    case.read(STATUS)
+    case.read(RESTARTS)
+
+    # a round cancelled during its capture
+    start = case.ctrl(RUN | TIMING_EN, case.cycle(waiting + 700))
+    capturing = case.boundary(start)
+    case.write(CTRL, TIMING_EN, case.cycle(capturing + 100))
+    case.read(STATUS, case.cycle(capturing + model.CAPTURE_LAST + 100))
+    case.read(RESTARTS)
+    case.read(TABLE_BASE + LIMIT_ENTRY)
+    case.read_weights([0, 6])
+    case.finish(case.cursor + 300)
+
+    rounds = case.model.rounds
+    case.require(len(rounds) == 2 and [r.boundary for r in rounds] == [capture, second_capture]
+                 and all(r.commit_word for r in rounds), f"two rounds commit, captured at {capture} and "
+                 f"{second_capture}")
+    cancelled = [text for _, (_, text) in case.model.log if "cancelled" in text]
+    case.require(len(cancelled) == 2, "two rounds cancelled, one waiting and one capturing")
+    case.require(case.model.restarts == 3, "RESTARTS counts one restart in each round and one while waiting")
+    return case
+
+
 CASE_BUILDERS = [
     ("workload", case_workload, "sustained traffic, RUN with every loop and three bins, two rounds"),
     ("back_to_back", case_back_to_back, "timing coefficients and spur weights updated on consecutive samples"),
@@ -874,6 +961,7 @@ CASE_BUILDERS = [
     ("dr9_capture", case_dr9_capture, "invalid words at the edges of two capture attempts"),
     ("core_reset", case_core_reset, "core resets in mid-round and mid-traffic"),
     ("reg_reset", case_reg_reset, "register-port resets and requests that meet the estimator"),
+    ("limits", case_limits, "saturation in every loop, restarts in repeated rounds and cancelled rounds"),
 ]
 
 
