@@ -114,8 +114,10 @@ Differentiator
 
 The differentiator is antisymmetric. Its taps are the least-squares fit of 2Σ h_j sin(jω) to ω
 over 0 ≤ ω ≤ 0.8π, rounded to Q1.14. ``model/filters.py`` computes them and writes them into the
-RTL (``rtl/adccal_coefficients.vh``). DIFF_TAPS is the sizing parameter, set to 11 and accepted
-from 7 to 15. It sets five instances, four in the lanes and one in the timing estimator.
+RTL (``rtl/adccal_coefficients.vh``). DIFF_TAPS is the sizing parameter, accepted from 7 to 15.
+It sets five instances, four in the lanes and one in the timing estimator. The first synthesis
+counted cells at every accepted value (45,117 at 7, 48,474 at 11, 50,770 at 13 and 52,893 at 15),
+and 13 comes nearest the planned 50,000 cells, so the design is built at DIFF_TAPS = 13.
 
 =========  =========================================================  ============  =========
 DIFF_TAPS  h_1 … h_H (Q1.14)                                          Σ|taps|       peak gain
@@ -224,7 +226,7 @@ weighted least-squares design with its stopband from 0 to 0.78π and its passban
                 -4941, 4288, -3337, 2256, -1223, 379, 191, -475, 520, -410, 238
 
 Only samples whose whole window lies inside the snapshot produce updates, which is
-i = H + 22 to 1023 - H (992 updates at DIFF_TAPS = 11). Every such sample updates all three
+i = H + 22 to 1023 - H (990 updates at DIFF_TAPS = 13). Every such sample updates all three
 coefficients, with g_q = 0 where m_q is zero, so each coefficient leaks on every update.
 
 x[i] uses the channel estimate formed from the coefficients after the updates of every sample up to

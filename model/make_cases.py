@@ -13,6 +13,19 @@ import time
 import numpy as np
 
 import adccal_model as model
+
+
+def design_taps():
+    """Read DIFF_TAPS from the top level, so the cases follow the RTL's setting."""
+    with open(os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "rtl", "adccal.v")) as handle:
+        for line in handle:
+            words = line.replace("=", " = ").split()
+            if words[:2] == ["parameter", "DIFF_TAPS"]:
+                return int(words[3].rstrip(","))
+    raise SystemExit("make_cases: no DIFF_TAPS parameter in rtl/adccal.v")
+
+
+DIFF_TAPS = design_taps()
 import checks
 import signals
 from adccal_model import (APPLY, BIN_BASE, BIN_EN, C_BASE, CTRL, GAIN_BASE, GAIN_EN, INFO, OFFSET_BASE,
@@ -194,7 +207,7 @@ class Case:
             previous = operation
 
     def run_model(self, latency, **options):
-        simulator = Adccal(write_latency=latency, **options)
+        simulator = Adccal(diff_taps=DIFF_TAPS, write_latency=latency, **options)
         operations = [copy.copy(o) for o in self.operations]
         rst, valid, lanes = self.stimulus()
         lines = simulator.run(rst, valid, lanes, operations)

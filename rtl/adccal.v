@@ -1,7 +1,7 @@
 // ADCCAL top level
 
 module adccal #(
-  parameter DIFF_TAPS = 11
+  parameter DIFF_TAPS = 13
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,
