@@ -27,6 +27,15 @@ ROUND_REPEAT = 13952
 APPLY_COMMIT = 4224
 BINS = 8
 
+# Snapshot writes and bank reads, in cycles after the word's own
+RAW_WRITE_DELAY = 1
+CORRECTED_WRITE_DELAY = 13
+WAVE_READ_DELAY = 8
+
+# Test mode: outputs left unchecked after a window, and the cycles that a register access occupies
+TEST_SETTLE = 20
+ACCESS_CYCLES = 100
+
 # Loop constants
 TIMING_LEAK = 14
 WEIGHT_LEAK = 20
@@ -244,6 +253,7 @@ class Settings:
         self.offsets = list(offsets)
         self.gains = list(gains)
         self.estimates = list(estimates)
+        self.bank = wave is not None
         self.wave = list(wave) if wave is not None else [0] * WAVE_SAMPLES
 
 
@@ -358,9 +368,16 @@ class Epoch:
         self.valid = [valid[first + w] for w in range(count)]
         self.raw = [tuple(lanes[first + w]) for w in range(count)]
         self.datapath = Datapath(self.raw, self.valid, taps)
+        self.test_windows = []
 
     def word_valid(self, word):
         return self.datapath.word_valid(word)
+
+    def in_test(self, t):
+        return any(first <= t <= last for first, last in self.test_windows)
+
+    def test_overlap(self, first, last):
+        return any(first <= window_last and window_first <= last for window_first, window_last in self.test_windows)
 
 
 class Adccal:
@@ -372,6 +389,8 @@ class Adccal:
         self.write_latency = write_latency
         self.read_window = read_window
         self.table = {}
+        self.raw_snapshot = [None] * SNAPSHOT_WORDS
+        self.corrected_snapshot = [None] * SNAPSHOT_WORDS
         self.rounds = []
         self.log = []
 
@@ -522,6 +541,8 @@ class Adccal:
                 self.request("run" if data & RUN else "once", t)
         elif not data & RUN and self.mode == "wait" and self.kind == "run":
             self.note(t, "round cancelled before its capture")
+            if not self.searching and t >= self.target:
+                self.abandon_capture(self.target, t)
             self.mode = None
             self.busy_clear_at = t + 1
 
@@ -573,6 +594,8 @@ class Adccal:
             self.config["enabled"] = enabled
             self.bin_flags = flags
         if not valid:
+            if t >= boundary:
+                self.abandon_capture(boundary, t)
             self.restarts += 1
             self.target = self.next_boundary_after(t)
             self.searching = True
@@ -581,6 +604,30 @@ class Adccal:
         if t == boundary + CAPTURE_LAST:
             self.start_round(boundary, epoch)
 
+    def abandon_capture(self, boundary, t):
+        """A capture attempt stopped part way: its writes leave the snapshots mixed."""
+        if self.epoch.test_overlap(boundary, t + CORRECTED_WRITE_DELAY):
+            raise ModelError(f"test mode during the capture attempt at boundary {boundary}, which fails")
+        self.raw_snapshot = [None] * SNAPSHOT_WORDS
+        self.corrected_snapshot = [None] * SNAPSHOT_WORDS
+
+    def check_test_mode(self, first, last, work):
+        if self.epoch.test_overlap(first, last):
+            raise ModelError(f"test mode during the {work} in cycles {first} to {last}")
+
+    def write_snapshots(self, boundary, epoch):
+        """Write the capture into both snapshots, except at the edges where test mode disables them."""
+        datapath = epoch.datapath
+        for w in range(SNAPSHOT_WORDS):
+            word = boundary + w
+            if not epoch.in_test(word + RAW_WRITE_DELAY):
+                self.raw_snapshot[w] = epoch.raw[word]
+            if epoch.in_test(word + CORRECTED_WRITE_DELAY):
+                continue
+            if epoch.in_test(word + WAVE_READ_DELAY) and datapath.settings_at(word).bank:
+                raise ModelError(f"word {word} enters the corrected snapshot with a bank read in test mode")
+            self.corrected_snapshot[w] = (datapath, word)
+
     def start_round(self, boundary, epoch):
         self.mode = "round"
         record = Round(self.kind, boundary, self.config)
@@ -588,6 +635,10 @@ class Adccal:
         self.current = record
         self.rounds.append(record)
         self.note(boundary + CAPTURE_LAST, f"capture at boundary {boundary} complete")
+        self.check_test_mode(boundary + TIMING_START, boundary + TIMING_END - 1, "timing pass")
+        self.check_test_mode(boundary + SPUR_START, boundary + LEVEL_START - 1, "spur passes")
+        self.check_test_mode(boundary + RESYNTH_START, boundary + RESYNTH_END - 1, "resynthesis")
+        self.write_snapshots(boundary, epoch)
         self.schedule(boundary + TIMING_START, self.run_timing)
         for p in range(BINS):
             self.schedule(boundary + SPUR_START + SPUR_CYCLES * p, lambda t, p=p: self.run_spur(t, p))
@@ -597,17 +648,20 @@ class Adccal:
         self.schedule(boundary + ROUND_COMMIT + LATENCY, self.end_round)
 
     def snapshot_raw(self):
-        record = self.current
         raw = []
-        for w in range(SNAPSHOT_WORDS):
-            raw.extend(record.epoch.raw[record.boundary + w])
+        for w, word in enumerate(self.raw_snapshot):
+            if word is None:
+                raise ModelError(f"raw snapshot word {w} read before a complete capture wrote it")
+            raw.extend(word)
         return raw
 
     def snapshot_corrected(self):
-        record = self.current
         z = []
-        for w in range(SNAPSHOT_WORDS):
-            z.extend(record.epoch.datapath.z(record.boundary + w))
+        for w, entry in enumerate(self.corrected_snapshot):
+            if entry is None:
+                raise ModelError(f"corrected snapshot word {w} read before a complete capture wrote it")
+            datapath, word = entry
+            z.extend(datapath.z(word))
         return z
 
     def publish(self, name, first, last, apply):
@@ -703,6 +757,7 @@ class Adccal:
         record.epoch = self.epoch
         self.current = record
         self.rounds.append(record)
+        self.check_test_mode(t, t + RESYNTH_END - RESYNTH_START - 1, "resynthesis")
         record.wave = resynthesis(self.weights, enabled, self.config["bins"], self.table)
         self.schedule(t + APPLY_COMMIT, self.run_commit)
         self.schedule(t + APPLY_COMMIT + LATENCY, self.end_round)
@@ -731,10 +786,47 @@ class Adccal:
             c += 1
         return result
 
-    def run(self, rst, valid, lanes, operations):
+    def test_mode_windows(self, rst, test, operations):
+        """Runs of test-mode lines. The model covers only captures and idle traffic in test mode."""
+        windows = []
+        line = 0
+        while line < len(test):
+            if not test[line]:
+                line += 1
+                continue
+            first = line
+            while line < len(test) and test[line]:
+                line += 1
+            last = line - 1
+            if first < 3 or last + 3 >= len(rst) or not all(rst[first - 3:last + 4]):
+                raise ModelError(f"test mode in lines {first} to {last} meets a core reset edge")
+            for operation in operations:
+                if operation.op == WAIT:
+                    continue
+                end = operation.start + ACCESS_CYCLES
+                if operation.op == PORT_RESET:
+                    end += 10 * operation.data
+                if operation.start <= last + 3 and first - 3 <= end:
+                    raise ModelError(f"test mode in lines {first} to {last} meets the register "
+                                     f"operation at {operation.start}")
+            epoch = next(e for e in self.epoch_list if e.start <= first and last <= e.last_edge)
+            epoch.test_windows.append((first - epoch.start, last - epoch.start))
+            windows.append((first, last))
+        return windows
+
+    def end_epoch(self, t):
+        """Forget snapshot words that a core reset may have cut off part way through a capture."""
+        if self.mode == "wait" and not self.searching and t >= self.target - 1:
+            self.raw_snapshot = [None] * SNAPSHOT_WORDS
+            self.corrected_snapshot = [None] * SNAPSHOT_WORDS
+        elif self.mode == "round" and t <= self.current.boundary + CORRECTED_WRITE_DELAY + SNAPSHOT_WORDS:
+            self.corrected_snapshot = [None] * SNAPSHOT_WORDS
+
+    def run(self, rst, valid, lanes, operations, test=None):
         """Simulate the whole stimulus. Fills in read data and returns the expect lines."""
         count = len(rst)
         self.epoch_list = self.epochs(rst, valid, lanes)
+        self.test_windows = self.test_mode_windows(rst, test or [0] * count, operations)
 
         # operations by the bench cycle in which they act
         for operation in operations:
@@ -787,6 +879,7 @@ class Adccal:
                     operation.samples.append(self.peek(operation.address, t))
                     if c >= operation.start + self.read_window:
                         watching.remove(operation)
+            self.end_epoch(epoch.last_edge - epoch.start)
 
         for operation in reads:
             if len(operation.samples) != operation.start + self.read_window + 1 - operation.window_first:
@@ -820,6 +913,10 @@ class Adccal:
                 continue
             if rst[e - 2] == 0:
                 lines.append((1, 0, 0))
+                continue
+            # skip the words whose bank read test mode held
+            if any(first <= e <= last + TEST_SETTLE for first, last in self.test_windows):
+                lines.append((0, 0, 0))
                 continue
             while self.epoch_list[epoch_index].last_edge < e:
                 epoch_index += 1

@@ -76,6 +76,7 @@ class Case:
         self.c0 = reset + 3
         self.segments = []
         self.invalid_lines = set()
+        self.test_lines = set()
         self.operations = []
         self.cursor = FIRST_OPERATION
         self.read_guard = 0
@@ -95,6 +96,9 @@ class Case:
     def core_reset(self, line, length):
         self.reset_lines.append((line, length))
 
+    def test_mode(self, first_line, last_line):
+        self.test_lines.update(range(first_line, last_line + 1))
+
     def stimulus(self):
         rst = [1] * self.cycles
         for first, length in self.reset_lines:
@@ -112,7 +116,8 @@ class Case:
         for line in range(self.cycles):
             if rst[line] == 0 or line in self.invalid_lines:
                 valid[line] = 0
-        return rst, valid, lanes
+        test = [int(line in self.test_lines) for line in range(self.cycles)]
+        return rst, valid, lanes, test
 
     # register operations
 
@@ -209,8 +214,8 @@ class Case:
     def run_model(self, latency, **options):
         simulator = Adccal(diff_taps=DIFF_TAPS, write_latency=latency, **options)
         operations = [copy.copy(o) for o in self.operations]
-        rst, valid, lanes = self.stimulus()
-        lines = simulator.run(rst, valid, lanes, operations)
+        rst, valid, lanes, test = self.stimulus()
+        lines = simulator.run(rst, valid, lanes, operations, test)
         return simulator, operations, lines
 
     def finish(self, cycles):
@@ -267,7 +272,7 @@ class Case:
 
     def write_files(self, folder):
         os.makedirs(folder, exist_ok=True)
-        rst, valid, lanes = self.stimulus()
+        rst, valid, lanes, test = self.stimulus()
         with open(os.path.join(folder, "meta.hex"), "w") as handle:
             handle.write(f"{self.cycles:08x}\n{len(self.operations):08x}\n")
         with open(os.path.join(folder, "stim.hex"), "w") as handle:
@@ -275,7 +280,7 @@ class Case:
                 data = 0
                 for k in range(4):
                     data |= (lanes[line][k] & 0xFFF) << (12 * k)
-                handle.write(f"{(rst[line] << 49) | (valid[line] << 48) | data:013x}\n")
+                handle.write(f"{(test[line] << 50) | (rst[line] << 49) | (valid[line] << 48) | data:013x}\n")
         with open(os.path.join(folder, "expect.hex"), "w") as handle:
             handle.write(model.expect_text(self.lines))
         with open(os.path.join(folder, "regs.hex"), "w") as handle:
@@ -740,12 +745,71 @@ def case_dr9_capture():
     case.read_estimates()
     case.read(STATUS)
     case.read(RESTARTS)
+
+    # reset the core, which leaves both snapshots as the round captured them
+    reset_line = case.cursor + 200
+    reset_length = 8
+    case.core_reset(reset_line, reset_length)
+    first_c0 = case.c0
+    case.c0 = reset_line + reset_length + 3
+    case.cursor = case.c0 + 100
+    case.write(BIN_BASE, 64)
+    case.write(BIN_EN, 0b1)
+    case.write(STEP, step_value(timing=16, weight=17, offset=8))
+
+    # capture in test mode, so the round works on the snapshots of the first. The request starts
+    # early in its period, so that its access ends before test mode begins.
+    early = case.cursor + (8 - (case.cursor - case.c0)) % PERIOD
+    start = case.ctrl(ONCE | TIMING_EN | OFFSET_EN, early)
+    test_boundary = case.boundary(start)
+    case.test_mode(case.cycle(test_boundary - 10), case.cycle(test_boundary + model.CAPTURE_LAST))
+    test_commit = test_boundary + model.ROUND_COMMIT
+    case.read_coefficients(case.cycle(test_commit + 40))
+    case.read_weights([0])
+    case.read_levels()
+    case.read_estimates()
+    case.read(STATUS)
+    case.c0 = first_c0
     case.finish(case.cursor + 300)
+
     record = case.model.rounds[0]
     case.require(record.boundary == capture and record.commit_word == commit,
                  f"capture at boundary {capture} after two restarts, commit word {commit}")
-    case.require(case.model.restarts == 2, "RESTARTS counts 2")
+    restarts = [o.data for o in case.operations if o.op == model.READ and o.address == RESTARTS
+                and o.start < reset_line]
+    case.require(restarts == [2, 2], "RESTARTS reads 2 after the first round")
+    dr9_test_mode_checks(case, test_boundary)
     return case
+
+
+def dr9_test_mode_checks(case, boundary):
+    """Show that the round after the reset used the first round's snapshots, and that new ones differ."""
+    first, second = case.model.rounds
+    case.require(second.boundary == boundary and second.commit_word == boundary + model.ROUND_COMMIT,
+                 f"test-mode capture at boundary {boundary} of the second epoch commits")
+    raw = second.timing_inputs[0]
+    case.require(raw == first.timing_inputs[0], "the timing pass reads the first round's raw snapshot")
+
+    # corrected words leave stage 13 after the capture phase from word 245 on
+    held = 4 * (model.CAPTURE_LAST - model.CORRECTED_WRITE_DELAY + 1)
+    fresh_z = case.z_samples(boundary, model.SNAPSHOT_WORDS, epoch=1)
+    case.require(second.corrected[:held] == first.corrected[:held] and second.corrected[held:] == fresh_z[held:],
+                 f"the spur passes read the first round's corrected words 0 to {held // 4 - 1} and new "
+                 f"words {held // 4} to 255")
+
+    # results from the samples that test mode kept out of the snapshots
+    epoch = case.model.epoch_list[1]
+    fresh_raw = []
+    for w in range(model.SNAPSHOT_WORDS):
+        fresh_raw.extend(epoch.raw[boundary + w])
+    _, offsets, start_values, step = second.timing_inputs
+    fresh_coefficients, _ = model.timing_pass(fresh_raw, offsets, start_values, step, case.model.taps)
+    case.require(fresh_coefficients != second.coefficients,
+                 f"a fresh capture would give coefficients {fresh_coefficients}, not {second.coefficients}")
+    fresh_weights = model.spur_pass(fresh_z, 64, case.model.table, second.start_weights[0],
+                                    second.config["s_w"])
+    case.require(fresh_weights != second.weights[0],
+                 f"a fresh capture would give bin 0 weights {fresh_weights}, not {second.weights[0]}")
 
 
 def case_core_reset():

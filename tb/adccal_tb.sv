@@ -82,6 +82,7 @@ module adccal_tb;
   bit finished = 1'b0;
   int words_compared = 0;
   int mismatches = 0;
+  int test_mode_cycles = 0;
 
   // Latency and throughput
   int words_in_flight [$];
@@ -129,8 +130,8 @@ module adccal_tb;
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
-    $display("summary: %0d cycles, %0d words compared, %0d mismatches, %0d latency measurements",
-             core_edges, words_compared, mismatches, latency_count);
+    $display("summary: %0d cycles, %0d words compared, %0d mismatches, %0d latency measurements, %0d cycles in test mode",
+             core_edges, words_compared, mismatches, latency_count, test_mode_cycles);
     $display("summary: %0d of %0d register operations, %0d writes, %0d reads compared, %0d port resets, %0d abandoned, %0d late",
              next_operation, operation_count, writes_done, reads_compared, port_resets,
              accesses_abandoned, late_operations);
@@ -215,7 +216,7 @@ module adccal_tb;
 
     // Check line counts and fields
     for (int i = 0; i < cycle_count; i++) begin
-      if ($isunknown({stimulus[i], expected[i]}) || stimulus[i][51:50] != 2'b00 || expected[i][67:66] != 2'b00) begin
+      if ($isunknown({stimulus[i], expected[i]}) || stimulus[i][51] != 1'b0 || expected[i][67:66] != 2'b00) begin
         fail($sformatf("stim.hex or expect.hex has no valid line %0d", i));
         return;
       end
@@ -268,6 +269,7 @@ module adccal_tb;
   end
 
   task automatic apply_stimulus(int line);
+    test_mode = stimulus[line][50];
     core_rst_n = stimulus[line][49];
     in_valid = stimulus[line][48];
     in_data = stimulus[line][47:0];
@@ -293,8 +295,10 @@ module adccal_tb;
 
     if (c >= 2 && last_reset_line >= c - 15 && (valid_now !== 1'b0 || data_now !== 64'd0))
       fail($sformatf("cycle %0d: outputs not zero during core reset, valid %b data %h", c, valid_now, data_now));
-    if (c >= 2 && scan_out !== 8'd0)
+    // A netlist's scan outputs follow the chains while test_mode is high
+    if (c >= 2 && test_mode === 1'b0 && scan_out !== 8'd0)
       fail($sformatf("cycle %0d: scan_out %h in functional mode", c, scan_out));
+    if (test_mode === 1'b1) test_mode_cycles++;
 
     // Compare with the model
     if (want[65]) begin
@@ -364,6 +368,10 @@ module adccal_tb;
             $display("phase traffic: core_rst_n released at cycle %0d", c + 1);
           if (!stimulus[c + 1][49] && stimulus[c][49])
             $display("phase reset: core_rst_n asserted at cycle %0d", c + 1);
+          if (stimulus[c + 1][50] && !stimulus[c][50])
+            $display("phase test mode: test_mode raised at cycle %0d", c + 1);
+          if (!stimulus[c + 1][50] && stimulus[c][50])
+            $display("phase traffic: test_mode lowered at cycle %0d", c + 1);
           apply_stimulus(c + 1);
         end
         if ((c + 1) % PROGRESS_EVERY == 0)
