@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist, drivers, model_files, port_directions  # noqa: E402
 
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_(SL|L|R)$")
-INVERTER = re.compile(r"^INVx\w+_ASAP7_75t_(SL|L|R)$")
+INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(SL|L|R)$")
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_(SL|L|R)$")
 CLOCK_GATE = re.compile(r"^ICGx\w+_ASAP7_75t_(SL|L|R)$")
 AND_GATE = re.compile(r"^AND2x\w+_ASAP7_75t_(SL|L|R)$")
