@@ -4,7 +4,7 @@ include flow/config.mk
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place image ci ci-flow ci-checks equiv early \
+.PHONY: synth floorplan global place image ci ci-verify cases ci-flow ci-checks equiv early \
         check-floorplan check-floorplan-fails ci-checks-fails clean-flow FORCE
 
 STAMPS := $(BUILD_DIR)/stamps
@@ -99,7 +99,24 @@ place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/place.png
 image: $(BUILD_DIR)/place.png
 
 # Continuous integration: synthesis through global placement, then the checks
-ci: ci-flow
+ci: ci-verify ci-flow
+
+# Sign-off's function checks on the sources, and the generated cases against their generator
+CI_THREADS ?= 8
+
+ci-verify:
+	signoff run signoff/adccal.toml --only lock,design,bench,coverage,mutants -j $(CI_THREADS) \
+	    --out build/signoff/ci
+	python3 model/make_cases.py --check
+	python3 model/make_cases.py --selftest
+
+# Rewrite the cases from the model
+cases:
+	python3 model/make_cases.py
+
+# The small layout picture that the README shows, from the routed layout's picture
+runs/layout.png: $(BUILD_DIR)/final.png
+	convert $< -colors 64 $@
 
 ci-flow: $(BUILD_DIR)/3_1_global.odb
 	$(MAKE) --no-print-directory ci-checks
@@ -157,3 +174,178 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 FORCE:
+
+# Sizing: synthesize at every accepted DIFF_TAPS and count cells
+SIZING_TAPS := 7 9 11 13 15
+SIZING_DIR := build/sizing
+
+sizing:
+	@for taps in $(SIZING_TAPS); do \
+	    mkdir -p $(SIZING_DIR)/$$taps; \
+	    echo "Synthesis at DIFF_TAPS = $$taps"; \
+	    $(MAKE) --no-print-directory sizing-one SIZING_TAPS_ONE=$$taps || exit 1; \
+	done
+	@for taps in $(SIZING_TAPS); do echo "DIFF_TAPS $$taps: $$(grep -m1 '^cells' $(SIZING_DIR)/$$taps/synth_cells.txt)"; done
+
+sizing-one:
+	SYNTH_NETLIST=$(SIZING_DIR)/$(SIZING_TAPS_ONE)/synth.v SYNTH_STAGES=$(SIZING_DIR)/$(SIZING_TAPS_ONE)/stages \
+	SYNTH_THREADS=$(FLOW_THREADS) SYNTH_SDC=$(FLOW_SDC) SYNTH_REPORT_DIR=$(SIZING_DIR)/$(SIZING_TAPS_ONE) \
+	SYNTH_PARAMETERS="DIFF_TAPS=$(SIZING_TAPS_ONE)" BUILD_DIR=$(SIZING_DIR)/$(SIZING_TAPS_ONE) \
+	$(SYNTH_RUN) > $(SIZING_DIR)/$(SIZING_TAPS_ONE)/synth.log 2>&1 || { tail -20 $(SIZING_DIR)/$(SIZING_TAPS_ONE)/synth.log; exit 1; }
+	tclsh scripts/cell_counts.tcl $(SIZING_DIR)/$(SIZING_TAPS_ONE)/synth.v > $(SIZING_DIR)/$(SIZING_TAPS_ONE)/synth_cells.txt
+
+.PHONY: sizing sizing-one
+
+# Stages behind placement: clock trees, global and detailed routing, the ECO round,
+# fill and the final files, the GDS, the hand-off views and the sign-off run
+.PHONY: cts grt route eco finish gds views final-image signoff signoff-quick
+
+CTS_SCRIPTS := flow/corners.tcl flow/strip.tcl flow/reports.tcl flow/stage_reports.tcl flow/cts.tcl
+CTS_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS MACRO_HALO PORT_BUFFER \
+                CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
+                CTS_MAX_SLEW CTS_NDR CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+
+$(STAMPS)/cts.hash: $(BUILD_DIR)/3_place.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/3_place.def $(CTS_SCRIPTS) $(FLOW_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.hash
+	@echo "Clock trees"
+	STAGE_INPUT=$(BUILD_DIR)/3_place.odb STAGE_OUTPUT=$(BUILD_DIR)/4_cts \
+	$(PNR_RUN) -log $(BUILD_DIR)/cts.log flow/cts.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/cts.log; exit 1; }
+	grep -E "^Memory clock" $(BUILD_DIR)/cts.log
+	cat $(BUILD_DIR)/cts_report.txt
+
+cts: $(BUILD_DIR)/4_cts.odb
+
+# Global routing with repair. The stage stops if routing overflows or setup is far off.
+GRT_SCRIPTS := flow/corners.tcl flow/strip.tcl flow/reports.tcl flow/stage_reports.tcl flow/global_route.tcl
+GRT_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ROUTE_ADJUSTMENT \
+                ROUTE_SETUP_MARGIN ROUTE_HOLD_MARGIN ROUTE_SETUP_LIMIT
+
+$(STAMPS)/grt.hash: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/4_cts.def $(GRT_SCRIPTS) $(FLOW_SDC) $(SHIFT_SDC),$(GRT_SETTINGS))
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.hash
+	@echo "Global routing"
+	CLOCK_TREE_BUILT=1 STAGE_INPUT=$(BUILD_DIR)/4_cts.odb STAGE_OUTPUT=$(BUILD_DIR)/5_1_grt \
+	$(PNR_RUN) -log $(BUILD_DIR)/grt.log flow/global_route.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/grt.log; exit 1; }
+	cat $(BUILD_DIR)/global_route_report.txt
+
+grt: $(BUILD_DIR)/5_1_grt.odb
+
+# Detailed routing
+ROUTE_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/stage_reports.tcl flow/route.tcl
+ROUTE_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
+
+$(STAMPS)/route.hash: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/5_1_grt.def $(BUILD_DIR)/5_1_grt.guide $(ROUTE_SCRIPTS) $(FLOW_SDC),$(ROUTE_SETTINGS))
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.hash
+	@echo "Detailed routing"
+	CLOCK_TREE_BUILT=1 STAGE_INPUT=$(BUILD_DIR)/5_1_grt.odb STAGE_OUTPUT=$(BUILD_DIR)/5_route \
+	$(PNR_RUN) -log $(BUILD_DIR)/route.log flow/route.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/route.log; exit 1; }
+	cat $(BUILD_DIR)/route_report.txt
+
+route: $(BUILD_DIR)/5_route.odb
+
+# ECO round on the routed database for what extraction shows
+ECO_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/stage_reports.tcl flow/eco.tcl
+ECO_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+$(STAMPS)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/5_route.def $(ECO_SCRIPTS) $(FLOW_SDC) $(SHIFT_SDC),$(ECO_SETTINGS))
+
+$(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco.hash
+	@echo "ECO round"
+	CLOCK_TREE_BUILT=1 STAGE_INPUT=$(BUILD_DIR)/5_route.odb STAGE_OUTPUT=$(BUILD_DIR)/5_2_eco \
+	$(PNR_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
+	cat $(BUILD_DIR)/eco_report.txt
+
+eco: $(BUILD_DIR)/5_2_eco.odb
+
+# Fill, final checks and the final database, DEF and netlist
+FINISH_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/stage_reports.tcl flow/finish.tcl
+FINISH_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS FILL_CELLS TAP_CELL
+
+$(STAMPS)/finish.hash: $(BUILD_DIR)/5_2_eco.odb FORCE
+	$(call input_hash,$(BUILD_DIR)/5_2_eco.def $(FINISH_SCRIPTS) $(FLOW_SDC),$(FINISH_SETTINGS))
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.hash
+	@echo "Fill and final files"
+	CLOCK_TREE_BUILT=1 STAGE_INPUT=$(BUILD_DIR)/5_2_eco.odb STAGE_OUTPUT=$(BUILD_DIR)/6_final \
+	$(PNR_RUN) -log $(BUILD_DIR)/finish.log flow/finish.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/finish.log; exit 1; }
+	cat $(BUILD_DIR)/final_report.txt
+
+finish: $(BUILD_DIR)/6_final.odb
+
+# Stream the final DEF with the cells' layouts. The memories have no layout and stay
+# empty boxes.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
+            $(foreach macro,$(DESIGN_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,$(CELL_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb flow/gds.py
+	@echo "GDS"
+	klayout -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(BUILD_DIR)/6_final.def -rd gds_file=$@ \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd cell_lefs='$(GDS_LEFS)' -rd cell_gds='$(GDS_CELLS)' \
+	    > $(BUILD_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
+	tail -3 $(BUILD_DIR)/gds.log
+
+gds: $(BUILD_DIR)/6_final.gds
+
+# Picture of the routed layout. Dense wiring compresses badly, so the picture is 800 pixels
+# across to stay under 300 KB.
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/route_image.tcl
+	IMAGE_DEF=$(BUILD_DIR)/6_final.def IMAGE_FILE=$@ IMAGE_WIDTH=800 \
+	$(VIEWER_RUN) flow/route_image.tcl > $(BUILD_DIR)/final_image.log 2>&1 \
+	    || { tail $(BUILD_DIR)/final_image.log; exit 1; }
+
+final-image: $(BUILD_DIR)/final.png
+
+# Hand-off views: abstract, netlist, parasitics and constraints, and a timing model for
+# each corner, each in a session of its own
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := SS TT FF
+
+views: $(BUILD_DIR)/6_final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	sed -e '/set_driving_cell/d' $(FLOW_SDC) > $(VIEW_DIR)/$(DESIGN_TOP)_view.sdc
+	@for corner in $(VIEW_CORNERS); do \
+	    echo "Views at $$corner"; \
+	    FLOW_CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) CLOCK_TREE_BUILT=1 \
+	    FLOW_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_view.sdc STAGE_INPUT=$(BUILD_DIR)/6_final.odb \
+	    $(PNR_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
+	        || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEW_DIR)
+
+# Sign-off: every stage from the netlist to the GDS, every check of the sign-off command,
+# then the project's own checks on the final layout. Both run before the verdict.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+# Each exit status goes to a file, so that `make -n signoff` runs nothing but the checks'
+# own dry run.
+SIGNOFF_STATUS := $(BUILD_DIR)/signoff_status.txt
+
+signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.png
+	signoff run signoff/adccal.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo "signoff $$?" > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory own-checks; echo "own-checks $$?" >> $(SIGNOFF_STATUS)
+	@cat $(SIGNOFF_STATUS); ! grep -qv ' 0$$' $(SIGNOFF_STATUS)
+
+# Timing and electrical checks alone, between layouts, in a folder of their own so that
+# the last whole run's reports stay
+signoff-quick: $(BUILD_DIR)/6_final.gds
+	signoff run signoff/adccal.toml -j $(FLOW_THREADS) --only slack,electrical \
+	    --out build/signoff/adccal-quick
+
+include scripts/checks.mk

@@ -61,3 +61,35 @@ export PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_CHAINS = 8
 export SCAN_OUT_GATE = AND2x2_ASAP7_75t_R
 export SCAN_REPORT = $(BUILD_DIR)/scan_chains.txt
+
+# Timing corners of the stages behind placement
+export FLOW_CORNERS = SS FF
+
+# Clock tree
+export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+export CTS_NDR = root_only
+export CTS_SETUP_MARGIN = 0
+export CTS_HOLD_MARGIN = 5
+
+# Global routing: capacity kept back on every signal layer, repair margins, and the
+# setup miss in ps beyond which detailed routing does not start
+export ROUTE_ADJUSTMENT = 0.25
+export ROUTE_SETUP_MARGIN = 0
+export ROUTE_HOLD_MARGIN = 5
+export ROUTE_SETUP_LIMIT = 20
+
+# ECO round on extracted parasitics
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 3
+
+# Fill and stream. Fill comes in each cell flavour, and the memories ship no layout.
+VT_TAG_LVT = L
+VT_TAG_RVT = R
+VT_TAG_SLVT = SL
+export FILL_CELLS = $(foreach vt,$(CELL_VT),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
+export GDS_ALLOW_EMPTY = fake.*
