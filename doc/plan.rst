@@ -411,11 +411,8 @@ Floorplan
 ---------
 
 The block is a 5:1 strip between the converter at the south and the down-converter at the north,
-at 53% starting utilization. The first synthesis fixes the outline, and the figures below are
-replaced by the measured ones at RTL freeze.
-
-The plan's estimate was 50,000 cells in 7,000 µm² and macros of 2,478 µm², which at 53% give a
-core of 17,900 µm², or 300 × 60 µm.
+at 53% starting utilization. The outline is derived below, from the first synthesis, under Sizes
+and margins.
 
 From west to east the strip holds four regions:
 
@@ -438,6 +435,40 @@ the coefficient broadcast are registered in transit, so no single-cycle path spa
 Signals route on M1 to M7, and power on M8 and M9 with the block's supply pins on M9. Static IR
 drop stays within 3% on each rail, with 2.5 mW for each waveform bank and 1.5 mW for each other
 memory. SLVT cells are at most 35% of the cells.
+
+Sizes and margins
+-----------------
+
+The outline follows from the first synthesis at DIFF_TAPS = 13: 50,770 cells in 7,047 µm², plus
+macros of 2,478 µm² (two banks of 16.72 × 21.60 µm, two snapshots of 16.72 × 42.00 µm and the table
+of 8.36 × 42.00 µm). At 53% starting utilization that needs a core of 17,972 µm², which as a 5:1
+strip on the row and site grid is 299.70 × 59.94 µm (17,964 µm², 53.02%). The die adds a margin of
+about 1.1 µm on each side for the supply pins: 301.86 × 62.10 µm, 18,746 µm².
+
+The 42 µm macros against the north edge leave a band of 17.9 µm of rows beneath them, enough for
+the estimator's logic to pass under them. The west edge takes 98 pins in 62.1 µm, which leaves
+about 0.63 µm, or thirteen M4 tracks, for each pin. The south edge carries 50 pins and the north
+edge 65, far below those edges' capacity, so the sample pins of each lane stay over its own
+quarter.
+
+Every datapath port meets a register directly: an input arrives 400 ps after the clock at the
+input register, and an output leaves the output register with 450 ps of the period left to the
+down-converter. On the final layout at SS the inputs pass with 337 ps and the outputs with 294 ps
+of slack. The memories' clock-to-output is 240 ps with the 10% derate, and every path out of a
+macro has a register stage to itself (the tightest, the raw snapshot into the timing estimator's
+serialiser, passes with 124 ps). The update loops are one stage each, a three-operand add with
+the rounded leak and saturation, and pass with 94 ps at SS.
+
+The design is one flat level, so no timing across a hierarchy of hardened blocks applies: the
+sign-off command times the whole flat layout, and its levels check has no hardened block to judge.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 22c0c16 (DIFF_TAPS = 13). From there on, a change to the RTL needs a
+reason from a report, a review or a failing test, and is recorded with it. The outline above, as
+the first whole sign-off run measured it, is the frozen outline: die 301.86 × 62.10 µm
+(18,746 µm²), core 299.70 × 59.94 µm (17,964 µm²) at 53.02% starting utilization.
 
 Memories
 --------

@@ -1,0 +1,23 @@
+Runs
+====
+
+One row for each run that decided something. Setup is the worst slack at SS with 5% OCV and 30 ps
+uncertainty (ideal clocks before the clock trees), hold the worst at FF with 8 ps. Cells count the
+layout's instances without fill, taps and macros, and area is their cell area. Each row names the
+commit of the RTL it ran and its record.
+
+=====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
+run    RTL       stage reached               setup WNS         TNS   hold     overflow  DRC  cells   µm²     record
+=====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
+R01    d2ac136   synthesis, 7 to 15 taps     met (estimate)    —     —        —         —    48,474  6,775   r01_sizing.rst
+R02    19b2c4a   global placement, 3 seeds   -205 to +32 ps    —     —        —         —    52,728  —       r02_lane_guides.rst
+R03    368563d   detailed placement          -510 ps (shift)   —     +40 ps   —         —    52,885  —       r03_shift_reg_ack.rst
+R04    19b2c4a   detailed placement          +11.3 ps          0     +34 ps   —         —    52,776  6,789   r03_shift_reg_ack.rst
+R05    19b2c4a   sign-off, 11 taps           +26.8 ps          0     +8.7 ps  0         0    52,692  —       r04_first_signoff.rst
+R06    22c0c16   sign-off, 13 taps           +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   r05_thirteen_taps.rst
+R07    22c0c16   sign-off, --record          +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   r05_thirteen_taps.rst
+=====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
+
+R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
+flow that commit e12dc5b holds, on the same layout. R07 gave SIGNOFF PASS with every own check
+passing; ``runs/signoff.csv`` holds its figures.
