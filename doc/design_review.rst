@@ -35,9 +35,9 @@ DR-6   medium    The differentiator windows around the commit    Each value swit
 DR-7   medium    Rewriting a bin mid-round split the waveform    Bins, enables and step shifts are    dr7_midround
                  and cancelled the old bin in half of each       latched at the capture and held for
                  period for a whole round.                       the round.
-DR-8   medium    Region widths of 15 + 110 + 175 µm filled the   The bank column (about 19 µm)        first floorplan and
-                 strip and left no room for the 43.2 µm bank     comes out of the estimator region.   placement run, with
-                 stack.                                                                               per-region density
+DR-8   medium    Region widths of 15 + 110 + 175 µm filled the   The bank column (about 19 µm)        placement run R02,
+                 strip and left no room for the 43.2 µm bank     comes out of the estimator region.   with per-region
+                 stack.                                                                               density
 DR-9   medium    Only the 256 captured words were checked for    ``in_valid`` must also be high on    dr9_capture
                  ``in_valid``, but the differentiator reaches    the two words before and after the
                  two words beyond them, and a capture with an    capture, or it restarts.

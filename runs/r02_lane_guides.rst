@@ -27,3 +27,16 @@ differentiator sat partly in quarter 0).
 
 Decision: the guides stay in the flow, switched off (``LANE_GUIDES = 0``). This departs from the
 plan's quarter-per-lane floorplan, and the per-region densities are still reported for every run.
+After detailed placement without guides they were:
+
+========================  =========
+region                    density
+========================  =========
+register                  47%
+lane 0 to lane 3          59%, 56%, 54%, 53%
+bank column               29%
+estimator                 49%
+========================  =========
+
+The bank column, which the review found missing from the first region widths, takes both banks
+with room to spare, and the estimator region holds its three macros and its logic below 50%.
