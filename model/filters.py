@@ -1,9 +1,6 @@
 #!/usr/bin/env python3
-"""Filter coefficients for the differentiators and the estimator's high-pass filter.
+"""Differentiator and high-pass filter taps"""
 
-Run as a script to rewrite rtl/adccal_coefficients.vh. The model imports the
-same tables, so the RTL and the model cannot drift apart.
-"""
 import os
 import sys
 
