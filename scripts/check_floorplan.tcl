@@ -203,7 +203,9 @@ dict for {name entry} $components {
     if {$x < $core_x0 || $y < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
         fail "$name lies outside the core"
     }
-    if {$height > 30 && $y1 != $core_y1} {
+    # A macro stands against the north edge within one M4 track pitch (0.048 um), because the
+    # floorplan snaps it down onto the track grid of its pins
+    if {$height > 30 && ($y1 > $core_y1 || $core_y1 - $y1 >= round(0.048 * $dbu))} {
         fail "$name does not stand against the north edge"
     }
 
