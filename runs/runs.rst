@@ -16,8 +16,12 @@ R04    19b2c4a   detailed placement          +11.3 ps          0     +34 ps   â€
 R05    19b2c4a   sign-off, 11 taps           +26.8 ps          0     +8.7 ps  0         0    52,692  â€”       r04_first_signoff.rst
 R06    22c0c16   sign-off, 13 taps           +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   r05_thirteen_taps.rst
 R07    22c0c16   sign-off, --record          +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   r05_thirteen_taps.rst
+R08    22c0c16   sign-off, clean checkout    +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   this table
 =====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
 flow that commit e12dc5b holds, on the same layout. R07 gave SIGNOFF PASS with every own check
-passing; ``runs/signoff.csv`` holds its figures.
+passing; ``runs/signoff.csv`` holds its figures. R08 ran ``make signoff`` on a fresh clone of
+commit 8b5f81b with an empty build folder and four threads: it rebuilt every stage to GDS in the
+same figures, gave SIGNOFF PASS with the record check passing against ``runs/signoff.csv``, and
+every own check passed, in 46 minutes.
