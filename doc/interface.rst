@@ -105,10 +105,11 @@ CTRL
 ~~~~
 
 ``RUN`` runs rounds back to back. ``ONCE`` runs one round. ``APPLY`` makes the working values take
-effect without a round: it resynthesizes the waveform from the weights and commits. A write of 1
-to ``ONCE`` or ``APPLY`` while ``BUSY`` is set is ignored and sets ``WRITE_DROPPED``, and the same
-write's ``RUN`` and enable bits are still taken. ``ONCE``
-has no effect while ``RUN`` is set. ``TIMING_EN``, ``OFFSET_EN`` and ``GAIN_EN`` enable the
+effect without a round: it resynthesizes the waveform from the weights and commits. ``RUN`` or
+``ONCE`` written after C1 to C3, OFFSET, GAIN or WEIGHT were written while the estimator was stopped
+runs an apply first, as if ``APPLY`` had been written with it. A write of 1 to ``ONCE`` or
+``APPLY`` while ``BUSY`` is set is ignored and sets ``WRITE_DROPPED``, and the same write's ``RUN``
+and enable bits are still taken. ``ONCE`` has no effect while ``RUN`` is set. ``TIMING_EN``, ``OFFSET_EN`` and ``GAIN_EN`` enable the
 updates of those loops, and the bins are enabled in ``BIN_EN``.
 
 STATUS
@@ -133,11 +134,16 @@ read of C1-C3, OFFSET, GAIN or WEIGHT       Returns the working value at the cyc
 while BUSY                                  That cycle is not defined against the estimator's
                                             updates, so the order is free and the value may
                                             change from one read to the next.
-read of TABLE while BUSY                    The table belongs to the estimator. The read returns
-                                            zero and sets ``READ_BUSY``.
+read of TABLE while BUSY                    The table belongs to the estimator, and the read
+                                            never reaches the memory. It returns zero and sets
+                                            ``READ_BUSY``.
 write to BIN, BIN_EN, STEP or the CTRL      Taken at once. The round in progress keeps the
 enables during a round                      values latched at its capture, and the next capture
-                                            takes the new ones.
+                                            takes the new ones. A bin whose index differs from
+                                            the one its weights belong to has its weights
+                                            cleared when that capture latches the new index.
+``RUN`` or ``ONCE`` after C1-C3, OFFSET,    An apply runs first, and the capture of the first
+GAIN or WEIGHT were written while stopped   round sees the written values in force.
 write to CTRL.RUN = 0 during a round        A round still waiting for its capture is cancelled;
                                             a round past its capture runs to its commit.
 write and estimator update on one           Cannot meet: the estimator writes only while BUSY
@@ -145,8 +151,12 @@ coefficient or weight                       and the port only while not BUSY. We
                                             meet, the register write would win.
 a request during a core reset               Held at the port and performed once the core reset
                                             has ended, against the cleared registers.
-a request performed just before a core      May be performed a second time after the reset. A
-reset                                       write then leaves its value in the cleared register.
+a core reset after ``reg_ack`` rose, with   The access is complete and is not performed again.
+``reg_req`` still high                      The reset clears its effect, and ``reg_ack`` stays
+                                            high until ``reg_req`` falls.
+a core reset before ``reg_ack`` rose        Performed after the reset against the cleared
+                                            registers, even if the core side had performed it
+                                            just before. A write then leaves its value once.
 a request during a register-port reset      Not taken. ``reg_ack`` stays low until the port is
                                             out of reset and the core side is idle.
 a request cut by a register-port reset      Either performed once or not at all; the order is
@@ -175,5 +185,7 @@ A typical start:
 #. Read the coefficients, ``R0`` to ``R3`` and ``STATUS.ROUNDS`` while it runs, or clear ``RUN``,
    wait for ``BUSY`` to fall and read a settled set.
 
-To load values of your own, stop the estimator, write them and then write ``APPLY``. The waveform
-and the new values take effect at a boundary about 4,300 cycles later.
+To load values of your own, such as a saved calibration after a core reset, stop the estimator,
+write each bin's index before its weights, write the coefficients, levels and weights, and then
+write ``APPLY``. The waveform and the new values take effect at a boundary about 4,300 cycles
+later. If you write ``RUN`` or ``ONCE`` instead, the same apply runs before the first capture.

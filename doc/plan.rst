@@ -198,6 +198,13 @@ attempt (the edge at which word B enters stage 1), together with ``BIN_FLAGS``, 
 round. A register write during a round therefore takes effect at the next capture, and a round
 never mixes two settings.
 
+A bin's weights belong to the index at which they were adapted or written. When a capture attempt
+or an apply latches an index that differs from that one, the bin's cosine and sine weights are
+cleared in the next cycle, so the bin adapts from zero at its new index and never plays the old
+weights at the new frequency. A weight written while the estimator is stopped belongs to the
+bin's index at the time of the write, so you should write ``BINp`` before its weights when you
+restore a calibration.
+
 Timing pass
 ~~~~~~~~~~~
 
@@ -325,14 +332,21 @@ Apply
 ``CTRL.APPLY`` makes the working values take effect without a round, after you have written
 coefficients, weights or levels while the estimator is stopped. Resynthesis starts at the first
 boundary B at least two cycles after the request, with the bins and bin enables latched at B, and
-the commit follows at B + 4,224. If ``APPLY`` and ``RUN`` are written together, the apply runs
-first and the rounds start after its commit.
+the commit follows at B + 4,224. If ``APPLY`` and ``RUN`` or ``ONCE`` are written together, the
+apply runs first and the rounds, or the one round, start after its commit.
+
+A write to C1 to C3, OFFSET, GAIN or WEIGHT while the estimator is stopped is remembered until the
+next apply. If ``RUN`` or ``ONCE`` is then written without ``APPLY``, the apply runs first all the
+same. The first capture therefore always sees the written values in force, and a restored spur
+weight is not counted twice (the first pass would otherwise find the whole spur in the snapshot
+and add it to the restored weight).
 
 Busy
 ~~~~
 
 ``STATUS.BUSY`` is set from the cycle after a request until the commit word has left stage 14 (it
-falls at B + 13,838 after a round), and stays set between rounds while ``RUN`` is set. Clearing
+falls at B + 13,838 after a round), and stays set between rounds while ``RUN`` is set, and from an apply into the rounds that follow
+it. Clearing
 ``RUN`` cancels a round that ``RUN`` started until its capture completes at B + 257; after that the
 round runs to its commit. A ``ONCE`` round and an apply always run to their commit. ``ROUNDS``,
 ``BANK_VALID`` and R0 to R3 change within ten cycles after the commit word enters stage 1.
@@ -358,9 +372,15 @@ power-up request for a real one and perform one spurious register access.
 A core reset alone clears the pipeline, the word phase, the estimator, every coefficient, weight,
 offset, gain and channel estimate, and the configuration registers. During it ``out_valid`` and
 ``out_data`` are zero. The memories keep their contents, but no bank is active until the first
-commit. A register request that meets a core reset is held and performed once the reset has ended,
-against the cleared registers. A request already performed just before the reset may be performed
-a second time, which leaves the register with the written value.
+commit.
+
+The port withdraws its request from the core side as soon as the acknowledge has crossed back, and
+holds ``reg_ack`` on its own side until ``reg_req`` falls. An access whose ``reg_ack`` has risen is
+therefore complete, and a core reset after it clears its effect like that of any earlier access,
+however long ``reg_req`` stays high. A request whose ``reg_ack`` has not yet risen when a core reset
+meets it is held and performed once the reset has ended, against the cleared registers. The core
+side may already have performed it before the reset, but the reset clears that first effect, and
+performing a write twice leaves the same state as performing it once.
 
 A register-port reset alone clears only the port's side: ``reg_ack`` falls, driven from its
 register alone so that no path runs from the reset pin to an output in test mode, and any request

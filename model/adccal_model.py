@@ -75,6 +75,7 @@ WRITE = 0
 READ = 1
 PORT_RESET = 2
 WAIT = 3
+WRITE_HELD = 4
 
 # Unstable windows around estimator updates, in cycles
 SETTLE = 16
@@ -405,6 +406,9 @@ class Adccal:
         self.offsets = [0] * 4
         self.gains = [0] * 4
         self.weights = [[0, 0] for _ in range(BINS)]
+        self.weight_index = [0] * BINS
+        self.values_written = False
+        self.once_after = False
         self.estimates = [0] * 4
         self.busy = False
         self.bank_valid = False
@@ -503,6 +507,8 @@ class Adccal:
             self.write_dropped = True
             operation.dropped = True
             return
+        if protected and not TABLE_BASE <= address < TABLE_BASE + 256:
+            self.values_written = True
         if address == CTRL:
             self.write_ctrl(data, t, operation)
         elif address == STATUS:
@@ -525,6 +531,8 @@ class Adccal:
         elif WEIGHT_BASE <= address < WEIGHT_BASE + 2 * BINS:
             b = (address - WEIGHT_BASE) >> 1
             self.weights[b][(address - WEIGHT_BASE) & 1] = signed(data, 24)
+            # a weight written while stopped belongs to the bin's index at that time
+            self.weight_index[b] = self.bins[b]
         elif TABLE_BASE <= address < TABLE_BASE + 256:
             self.table[address - TABLE_BASE] = data & 0xFFFFFFFF
 
@@ -535,7 +543,10 @@ class Adccal:
             operation.dropped = True
         self.ctrl = data & (RUN | TIMING_EN | OFFSET_EN | GAIN_EN)
         if not was_busy:
-            if data & APPLY:
+            if self.applies_first(data):
+                # values written while stopped are put in force before the first capture
+                self.values_written = False
+                self.once_after = bool(data & ONCE)
                 self.request("apply", t)
             elif data & (RUN | ONCE):
                 self.request("run" if data & RUN else "once", t)
@@ -545,6 +556,9 @@ class Adccal:
                 self.abandon_capture(self.target, t)
             self.mode = None
             self.busy_clear_at = t + 1
+
+    def applies_first(self, data):
+        return bool(data & APPLY or (data & (RUN | ONCE) and self.values_written))
 
     def request(self, kind, t):
         self.kind = kind
@@ -589,10 +603,7 @@ class Adccal:
         if t < boundary - 2:
             return
         if t == boundary:
-            self.config = self.config_now()
-            enabled, flags = effective_bins(self.config["bins"], self.config["bin_en"])
-            self.config["enabled"] = enabled
-            self.bin_flags = flags
+            self.latch(t)
         if not valid:
             if t >= boundary:
                 self.abandon_capture(boundary, t)
@@ -603,6 +614,22 @@ class Adccal:
             return
         if t == boundary + CAPTURE_LAST:
             self.start_round(boundary, epoch)
+
+    def latch(self, t):
+        """Latch the settings for a round or an apply, and clear the weights of moved bins."""
+        self.config = self.config_now()
+        enabled, flags = effective_bins(self.config["bins"], self.config["bin_en"])
+        self.config["enabled"] = enabled
+        self.bin_flags = flags
+        self.clear_moved_weights(t)
+        self.weight_index = list(self.bins)
+
+    def clear_moved_weights(self, t):
+        for b in range(BINS):
+            if self.bins[b] != self.weight_index[b]:
+                self.weights[b] = [0, 0]
+                self.mark_unstable([f"weight{b}"], t - 2, t + SETTLE)
+                self.note(t, f"bin {b} moved from index {self.weight_index[b]} to {self.bins[b]}, weights cleared")
 
     def abandon_capture(self, boundary, t):
         """A capture attempt stopped part way: its writes leave the snapshots mixed."""
@@ -742,6 +769,9 @@ class Adccal:
         elif self.ctrl & RUN:
             # RUN written together with APPLY starts its rounds once the apply has committed
             self.request("run", t)
+        elif self.once_after:
+            self.once_after = False
+            self.request("once", t)
         else:
             self.mode = None
             self.busy_clear_at = t
@@ -749,10 +779,8 @@ class Adccal:
 
     def start_apply(self, t):
         self.mode = "apply"
-        self.config = self.config_now()
-        enabled, flags = effective_bins(self.config["bins"], self.config["bin_en"])
-        self.config["enabled"] = enabled
-        self.bin_flags = flags
+        self.latch(t)
+        enabled = self.config["enabled"]
         record = Round("apply", t, self.config)
         record.epoch = self.epoch
         self.current = record
@@ -804,6 +832,8 @@ class Adccal:
                 if operation.op == WAIT:
                     continue
                 end = operation.start + ACCESS_CYCLES
+                if operation.op == WRITE_HELD:
+                    end += 10 * operation.mask
                 if operation.op == PORT_RESET:
                     end += 10 * operation.data
                 if operation.start <= last + 3 and first - 3 <= end:
@@ -830,11 +860,11 @@ class Adccal:
 
         # operations by the bench cycle in which they act
         for operation in operations:
-            if operation.op in (WRITE, READ):
+            if operation.op in (WRITE, READ, WRITE_HELD):
                 operation.effective = operation.start + self.write_latency
         acting = {}
         for operation in operations:
-            if operation.op not in (WRITE, READ):
+            if operation.op not in (WRITE, READ, WRITE_HELD):
                 continue
             cycle = operation.effective
             for epoch in self.epoch_list:
@@ -892,7 +922,7 @@ class Adccal:
         return self.expect_lines(rst, count)
 
     def act(self, operation, t):
-        if operation.op == WRITE:
+        if operation.op in (WRITE, WRITE_HELD):
             self.write(operation.address, operation.data, t, operation)
             self.note(t, f"write {operation.address:03x} = {operation.data:08x}"
                       + (" dropped" if operation.dropped else ""))

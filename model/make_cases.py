@@ -84,6 +84,8 @@ class Case:
         self.cycles = None
         self.model = None
         self.loaded = set()
+        self.values_written = False
+        self.applied_first = set()
 
     # stimulus
 
@@ -134,7 +136,17 @@ class Case:
         return operation
 
     def write(self, address, data, after=0):
+        if C_BASE <= address < C_BASE + 3 or OFFSET_BASE <= address < GAIN_BASE + 4 \
+                or WEIGHT_BASE <= address < WEIGHT_BASE + 16:
+            self.values_written = True
         return self.add(Operation(self.slot(max(after, self.read_guard)), model.WRITE, address, data & FULL))
+
+    def held_write(self, address, data, hold, after=0):
+        """Write that keeps reg_req high for hold reg_clk cycles after reg_ack rises."""
+        start = self.slot(max(after, self.read_guard))
+        self.cursor = start + SPACING + 10 * hold
+        self.add(Operation(start, model.WRITE_HELD, address, data & FULL, hold))
+        return start
 
     def read(self, address, after=0, mask=FULL):
         operation = self.add(Operation(self.slot(after), model.READ, address, 0, mask))
@@ -149,12 +161,21 @@ class Case:
             start += (8 - phase) % PERIOD
         self.cursor = start + SPACING
         self.add(Operation(start, model.WRITE, CTRL, value))
+        if value & (RUN | ONCE) and self.values_written and not value & APPLY:
+            self.applied_first.add(start)
+        if value & (RUN | ONCE | APPLY):
+            self.values_written = False
         return start
 
     def boundary(self, start):
-        """Boundary at which a request written at start begins (model latency)."""
+        """Boundary at which a request written at start begins (model latency). A round that
+        follows values written while stopped begins after the apply that puts them in force."""
         request = start + 30 - self.c0
-        return -(-(request + 2) // PERIOD) * PERIOD
+        first = -(-(request + 2) // PERIOD) * PERIOD
+        if start not in self.applied_first:
+            return first
+        end = first + model.APPLY_COMMIT + model.LATENCY
+        return -(-(end + 2) // PERIOD) * PERIOD
 
     def port_reset(self, start, length):
         self.add(Operation(start, model.PORT_RESET, 0, length, 0))
@@ -511,7 +532,7 @@ def case_dr2_leak():
     case.read_estimates(case.cycle(second + model.ROUND_COMMIT + model.LATENCY + 30))
     case.read(STATUS)
     case.finish(case.cursor + 300)
-    for result in dr2_checks(case.model.rounds):
+    for result in dr2_checks([r for r in case.model.rounds if r.kind != "apply"]):
         case.check(result)
     return case
 
@@ -550,7 +571,8 @@ def case_dr3_offsets():
     case.read_levels()
     case.read(STATUS)
     case.finish(case.cursor + 300)
-    case.check(dr3_check(case.model.rounds[0].coefficients))
+    rounds = [r for r in case.model.rounds if r.kind != "apply"]
+    case.check(dr3_check(rounds[0].coefficients))
     return case
 
 
@@ -1016,13 +1038,147 @@ def case_limits():
     case.read_weights([0, 6])
     case.finish(case.cursor + 300)
 
-    rounds = case.model.rounds
+    rounds = [r for r in case.model.rounds if r.kind != "apply"]
     case.require(len(rounds) == 2 and [r.boundary for r in rounds] == [capture, second_capture]
                  and all(r.commit_word for r in rounds), f"two rounds commit, captured at {capture} and "
                  f"{second_capture}")
     cancelled = [text for _, (_, text) in case.model.log if "cancelled" in text]
     case.require(len(cancelled) == 2, "two rounds cancelled, one waiting and one capturing")
     case.require(case.model.restarts == 3, "RESTARTS counts one restart in each round and one while waiting")
+    return case
+
+
+DR12_SPUR = (64, 4.0, 0.9)
+DR12_STEP = 17
+DR12_WEIGHT_TOLERANCE = 512
+DR12_RESIDUAL_LIMIT = 0.25
+DR12_WINDOW = 1024
+DR11_ENTRY = 0x20
+
+
+def case_dr12_restore():
+    case = Case("dr12_restore")
+    index, amplitude, phase = DR12_SPUR
+    converter = signals.Converter(tones=signals.coherent_tones(ESTIMATOR_TONES, 150, seed=31),
+                                  spurs=[DR12_SPUR], noise=0.3, seed=32)
+    case.signal(converter)
+    case.load_table(entries_for([index, 0]) + [DR11_ENTRY])
+
+    # restore a saved weight and start the rounds without an apply
+    case.write(BIN_BASE, index)
+    case.write(BIN_EN, 0b1)
+    case.write(STEP, step_value(weight=DR12_STEP))
+    case.write_weights(0, signals.spur_weights(amplitude, phase))
+    start = case.ctrl(RUN)
+    first = case.boundary(start)
+    case.require(start in case.applied_first, "RUN after weights written while stopped applies them first")
+
+    # a table read during the first spur pass returns zero and sets READ_BUSY
+    read = case.read(TABLE_BASE + DR11_ENTRY, case.cycle(first + model.SPUR_START + 100))
+    case.read(STATUS, mask=model.READ_BUSY | model.BUSY)
+    case.write(STATUS, model.READ_BUSY)
+    case.write(CTRL, 0, case.cycle(first + model.CAPTURE_LAST + 900))
+    case.read(STATUS, case.cycle(first + model.ROUND_COMMIT + model.LATENCY + 30))
+    case.read_weights([0])
+    case.read(TABLE_BASE + DR11_ENTRY)
+    end = first + model.ROUND_COMMIT + DR12_WINDOW + 16
+    case.finish(max(case.cursor + 300, case.cycle(end) + model.LATENCY + 20))
+    case.require(read.data == 0, "the table read during a spur pass returns zero")
+    for result in dr12_checks(case):
+        case.check(result)
+    return case
+
+
+def dr12_checks(case):
+    """The restored weight is in force before the first capture, and the first round keeps it."""
+    index, amplitude, phase = DR12_SPUR
+    targets = signals.spur_weights(amplitude, phase)
+    rounds = [r for r in case.model.rounds if r.kind != "apply"]
+    results = [checks.convergence("DR-12 restored weights after the first round", rounds[0].weights[0], targets,
+                                  DR12_WEIGHT_TOLERANCE, "Q12.11 LSB")]
+    z = case.z_samples(rounds[0].boundary, model.SNAPSHOT_WORDS)
+    residual = spur_amplitude(z, index)[0]
+    results.append(checks.Result("DR-12 spur in the first round's capture", residual <= DR12_RESIDUAL_LIMIT,
+                                 f"residual {residual:.2f} LSB of {amplitude:.1f}, limit {DR12_RESIDUAL_LIMIT:.2f} LSB"))
+    return results
+
+
+DR13_SPUR = (64, 4.0, -0.6)
+DR13_BIN = 3
+DR13_MOVED = 96
+DR13_STEP = 17
+DR13_WEIGHT_LIMIT = 512
+DR13_INJECTED_LIMIT = 0.25
+DR13_WINDOW = 1024
+
+
+def case_dr13_bin_move():
+    case = Case("dr13_bin_move")
+    index, amplitude, phase = DR13_SPUR
+    converter = signals.Converter(tones=signals.coherent_tones(ESTIMATOR_TONES, 150, seed=33),
+                                  spurs=[DR13_SPUR], noise=0.3, seed=34)
+    case.signal(converter)
+    case.load_table(entries_for([index, DR13_MOVED, 0]))
+    case.write(BIN_BASE + DR13_BIN, index)
+    case.write(BIN_EN, 1 << DR13_BIN)
+    case.write(STEP, step_value(weight=DR13_STEP))
+    start = case.ctrl(RUN)
+    first = case.boundary(start)
+    second = first + model.ROUND_REPEAT
+
+    # move the converged bin during the first round
+    case.read_weights([DR13_BIN], case.cycle(first + model.LEVEL_END + 50))
+    case.write(BIN_BASE + DR13_BIN, DR13_MOVED)
+    case.write(CTRL, 0, case.cycle(second + model.CAPTURE_LAST + 100))
+    case.read_weights([DR13_BIN], case.cycle(second + model.ROUND_COMMIT + model.LATENCY + 30))
+    case.read(STATUS)
+    end = second + model.ROUND_COMMIT + DR13_WINDOW + 16
+    case.finish(max(case.cursor + 300, case.cycle(end) + model.LATENCY + 20))
+    rounds = case.model.rounds
+    case.require(len(rounds) == 2 and [r.config["bins"][DR13_BIN] for r in rounds] == [index, DR13_MOVED],
+                 f"the second round latches bin {DR13_BIN} at index {DR13_MOVED}")
+    for result in dr13_checks(case):
+        case.check(result)
+    return case
+
+
+def dr13_checks(case):
+    """A moved bin starts from zero weights and injects no tone at its new index."""
+    index, amplitude, phase = DR13_SPUR
+    first, second = case.model.rounds[:2]
+    results = [checks.convergence("DR-13 weights at the first index", first.weights[DR13_BIN],
+                                  signals.spur_weights(amplitude, phase), DR13_WEIGHT_LIMIT, "Q12.11 LSB")]
+    results.append(checks.near_zero("DR-13 weights after the move", [int(w) for w in second.weights[DR13_BIN]],
+                                    DR13_WEIGHT_LIMIT, "Q12.11 LSB"))
+    z = case.z_samples(second.commit_word + 8, DR13_WINDOW)
+    injected = spur_amplitude(z, DR13_MOVED)[0]
+    results.append(checks.Result(f"DR-13 tone at index {DR13_MOVED} after the move", injected <= DR13_INJECTED_LIMIT,
+                                 f"amplitude {injected:.2f} LSB, limit {DR13_INJECTED_LIMIT:.2f} LSB"))
+    return results
+
+
+DR14_HOLD = 40
+DR14_RESET_DELAY = 150
+DR14_RESET_LENGTH = 20
+
+
+def case_dr14_held_ack():
+    case = Case("dr14_held_ack")
+    converter = signals.Converter(tones=signals.coherent_tones(ESTIMATOR_TONES, 150, seed=35), noise=0.3, seed=36)
+    case.signal(converter)
+    case.load_table([0])
+
+    # a core reset while reg_req is still held after the acknowledge of each write
+    for address, value in ((STEP, step_value(timing=9, weight=11)), (CTRL, RUN | TIMING_EN)):
+        start = case.held_write(address, value, DR14_HOLD)
+        line = start + DR14_RESET_DELAY
+        case.core_reset(line, DR14_RESET_LENGTH)
+        case.read(address, line + DR14_RESET_LENGTH + 10 * DR14_HOLD)
+        case.read(STATUS)
+    case.finish(case.cursor + 300)
+    case.require(not case.model.rounds, "no round runs: the reset cleared the acknowledged RUN")
+    case.require(all(o.data == 0 for o in case.operations if o.op == model.READ),
+                 "STEP, CTRL and STATUS read zero after the resets")
     return case
 
 
@@ -1039,6 +1195,9 @@ CASE_BUILDERS = [
     ("core_reset", case_core_reset, "core resets in mid-round and mid-traffic"),
     ("reg_reset", case_reg_reset, "register-port resets and requests that meet the estimator"),
     ("limits", case_limits, "saturation in every loop, restarts in repeated rounds and cancelled rounds"),
+    ("dr12_restore", case_dr12_restore, "restored weights put in force before the first capture, table read in a pass"),
+    ("dr13_bin_move", case_dr13_bin_move, "a converged bin moved to another index while running"),
+    ("dr14_held_ack", case_dr14_held_ack, "core resets while reg_req is held after the acknowledge"),
 ]
 
 

@@ -42,13 +42,14 @@ def dr1():
 def dr2():
     # a truncating leak pulls negative values up
     case = patched(model, "leak_update", truncating_leak, lambda: build(make_cases.case_dr2_leak))
-    return make_cases.dr2_checks(case.model.rounds)
+    return make_cases.dr2_checks([r for r in case.model.rounds if r.kind != "apply"])
 
 
 def dr3():
     # the timing pass without the offset subtraction
     case = build(make_cases.case_dr3_offsets)
-    raw, _, start, step = case.model.rounds[0].timing_inputs
+    first = next(r for r in case.model.rounds if r.kind != "apply")
+    raw, _, start, step = first.timing_inputs
     coefficients, _ = model.timing_pass(raw, [0, 0, 0, 0], start, step, case.model.taps)
     return [make_cases.dr3_check(coefficients)]
 
@@ -59,9 +60,30 @@ def dr5():
     return make_cases.dr5_checks(case)
 
 
+def apply_only_on_request(self, data):
+    return bool(data & model.APPLY)
+
+
+def keep_moved_weights(self, t):
+    return None
+
+
+def dr12():
+    # values written while stopped wait for the first commit of a round
+    case = patched(model.Adccal, "applies_first", apply_only_on_request, lambda: build(make_cases.case_dr12_restore))
+    return make_cases.dr12_checks(case)
+
+
+def dr13():
+    # a moved bin keeps the weights of its old index
+    case = patched(model.Adccal, "clear_moved_weights", keep_moved_weights,
+                   lambda: build(make_cases.case_dr13_bin_move))
+    return make_cases.dr13_checks(case)
+
+
 def run():
     failures = 0
-    for name, test in (("DR-1", dr1), ("DR-2", dr2), ("DR-3", dr3), ("DR-5", dr5)):
+    for name, test in (("DR-1", dr1), ("DR-2", dr2), ("DR-3", dr3), ("DR-5", dr5), ("DR-12", dr12), ("DR-13", dr13)):
         print(f"selftest {name}: feeding a failing input")
         results = test()
         for result in results:

@@ -89,6 +89,7 @@ module adccal #(
   wire [4:0]    round_step_offset;
   wire [4:0]    round_step_gain;
   wire [63:0]   round_bin_index;
+  wire [7:0]    weight_clear;
   wire [7:0]    round_bin_active;
   wire          raw_write_enable;
   wire [7:0]    raw_write_address;
@@ -273,6 +274,7 @@ module adccal #(
     .coefficient_write       (coefficient_write),
     .level_write             (level_write),
     .weight_write            (weight_write),
+    .weight_write_bin        (register_write_index[3:1]),
     .register_active         (register_active),
     .phase                   (phase),
     .stage_valid_1           (stage_valid[1]),
@@ -292,6 +294,7 @@ module adccal #(
     .round_step_gain         (round_step_gain),
     .round_bin_index         (round_bin_index),
     .round_bin_active        (round_bin_active),
+    .weight_clear            (weight_clear),
     .raw_write_enable        (raw_write_enable),
     .raw_write_address       (raw_write_address),
     .corrected_write_enable  (corrected_write_enable),
@@ -611,6 +614,7 @@ module adccal #(
     .weight_write          (weight_write),
     .weight_write_index    (register_write_index),
     .weight_write_data     (register_write_data),
+    .weight_clear          (weight_clear),
     .weight_cos_values     (weight_cos_values),
     .weight_sin_values     (weight_sin_values),
     .level_valid           (level_valid),

@@ -79,17 +79,19 @@ module adccal_reg_port (
             request <= 1'b1;
           end
         end
+        // Withdraw the request once the access is acknowledged, so that a core reset
+        // before reg_req falls cannot make the core side perform the access again.
         STATE_REQUEST: begin
           if (acknowledge_synced) begin
             state            <= STATE_DONE;
+            request          <= 1'b0;
             port_acknowledge <= 1'b1;
             reg_rdata        <= read_data;
           end
         end
         STATE_DONE: begin
           if (!reg_req) begin
-            state   <= STATE_RELEASE;
-            request <= 1'b0;
+            state <= STATE_RELEASE;
           end
         end
         default: begin

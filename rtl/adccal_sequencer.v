@@ -18,6 +18,7 @@ module adccal_sequencer (
   input  wire        coefficient_write,
   input  wire        level_write,
   input  wire        weight_write,
+  input  wire [2:0]  weight_write_bin,
   input  wire        register_active,
   input  wire [6:0]  phase,
   input  wire        stage_valid_1,
@@ -37,6 +38,7 @@ module adccal_sequencer (
   output reg  [4:0]  round_step_gain,
   output reg  [63:0] round_bin_index,
   output reg  [7:0]  round_bin_active,
+  output reg  [7:0]  weight_clear,
   output wire        raw_write_enable,
   output wire [7:0]  raw_write_address,
   output reg         corrected_write_enable,
@@ -83,6 +85,8 @@ module adccal_sequencer (
   reg  [2:0]  state;
   reg         apply_mode;
   reg         once_round;
+  reg         once_after;
+  reg         values_written;
   reg         restarted;
   reg  [13:0] round_cycle;
   reg         valid_previous;
@@ -104,7 +108,10 @@ module adccal_sequencer (
   wire        apply_counting;
   wire        capture_done;
   wire        pass_end;
+  wire        latch;
+  wire        start_apply;
   wire [7:0]  active_bins;
+  integer     entry;
 
   // Find the effective bin enables
   genvar bin;
@@ -135,6 +142,10 @@ module adccal_sequencer (
   assign apply_counting     = counting & apply_mode;
   assign capture_done       = (state == STATE_CAPTURE) & stage_valid_1 & (round_cycle == CAPTURE_LAST);
   assign pass_end           = spur_active & (pass_cycle == PASS_LAST);
+  assign latch              = (state == STATE_WAIT) & ~cancel & boundary_next & (apply_mode | words_before_valid);
+
+  // Run an apply ahead of the first round after values were written while stopped
+  assign start_apply        = apply_request | ((run | once_request) & values_written);
 
   // Write the raw snapshot from the capture counter
   assign raw_write_enable  = (state == STATE_CAPTURE) & (round_cycle[13:8] == 6'd0);
@@ -146,6 +157,7 @@ module adccal_sequencer (
       state          <= STATE_IDLE;
       apply_mode     <= 1'b0;
       once_round     <= 1'b0;
+      once_after     <= 1'b0;
       restarted      <= 1'b0;
       round_cycle    <= 14'd0;
       busy           <= 1'b0;
@@ -157,10 +169,11 @@ module adccal_sequencer (
         STATE_IDLE: begin
           restarted   <= 1'b0;
           round_cycle <= 14'd0;
-          if (apply_request) begin
+          if (start_apply) begin
             state      <= STATE_WAIT;
             apply_mode <= 1'b1;
             once_round <= 1'b0;
+            once_after <= once_request;
             busy       <= 1'b1;
           end else if (run | once_request) begin
             state      <= STATE_WAIT;
@@ -220,10 +233,11 @@ module adccal_sequencer (
             end
           end
           if (marker_stage14) begin
-            if (run) begin
+            once_after <= 1'b0;
+            if (run | once_after) begin
               state      <= STATE_WAIT;
               apply_mode <= 1'b0;
-              once_round <= 1'b0;
+              once_round <= ~run;
               restarted  <= 1'b0;
             end else begin
               state <= STATE_IDLE;
@@ -249,6 +263,17 @@ module adccal_sequencer (
     end
   end
 
+  // Note values written while stopped until an apply puts them in force
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      values_written <= 1'b0;
+    end else if ((state == STATE_IDLE) & start_apply) begin
+      values_written <= 1'b0;
+    end else if (coefficient_write | level_write | weight_write) begin
+      values_written <= 1'b1;
+    end
+  end
+
   // Latch the configuration at a capture or apply start
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -262,7 +287,7 @@ module adccal_sequencer (
       round_bin_index     <= 64'd0;
       round_bin_active    <= 8'd0;
       bin_flags           <= 8'd0;
-    end else if ((state == STATE_WAIT) & ~cancel & boundary_next & (apply_mode | words_before_valid)) begin
+    end else if (latch) begin
       round_timing_enable <= timing_enable;
       round_offset_enable <= offset_enable;
       round_gain_enable   <= gain_enable;
@@ -273,6 +298,24 @@ module adccal_sequencer (
       round_bin_index     <= bin_index;
       round_bin_active    <= active_bins;
       bin_flags           <= bin_enable & ~active_bins;
+    end else if (weight_write) begin
+      // A weight written while stopped belongs to the bin's index at that time. Constant
+      // indices avoid a variable part-select write, which Verilator reads wrongly.
+      for (entry = 0; entry < 8; entry = entry + 1) begin
+        if (weight_write_bin == entry[2:0])
+          round_bin_index[8 * entry +: 8] <= bin_index[8 * entry +: 8];
+      end
+    end
+  end
+
+  // Clear the weights of each bin whose index has changed since they were adapted or written
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      weight_clear <= 8'd0;
+    end else begin
+      for (entry = 0; entry < 8; entry = entry + 1) begin
+        weight_clear[entry] <= latch & (bin_index[8 * entry +: 8] != round_bin_index[8 * entry +: 8]);
+      end
     end
   end
 
@@ -399,7 +442,7 @@ module adccal_sequencer (
 
   // Keep every gate open through a core reset
   assign timing_clock_enable     = ~rst_n | timing_window | coefficient_write | (|coefficient_write_delay);
-  assign correlator_clock_enable = ~rst_n | correlator_window | weight_write | (|weight_write_delay);
+  assign correlator_clock_enable = ~rst_n | correlator_window | weight_write | (|weight_write_delay) | (|weight_clear);
   assign level_clock_enable      = ~rst_n | level_window | level_write | (|level_write_delay);
   assign synth_clock_enable      = ~rst_n | synth_window;
   assign regs_clock_enable       = ~rst_n | register_active;

@@ -17,6 +17,7 @@ module adccal_spur_correlator (
   input  wire         weight_write,
   input  wire [3:0]   weight_write_index,
   input  wire [23:0]  weight_write_data,
+  input  wire [7:0]   weight_clear,
   output wire [191:0] weight_cos_values,
   output wire [191:0] weight_sin_values,
   output wire         level_valid,
@@ -312,11 +313,15 @@ module adccal_spur_correlator (
       weight_sin <= 192'd0;
     end else begin
       for (bin = 0; bin < 8; bin = bin + 1) begin
-        if (weight_write & ~write_sin & (write_bin == bin[2:0]))
+        if (weight_clear[bin])
+          weight_cos[24 * bin +: 24] <= 24'd0;
+        else if (weight_write & ~write_sin & (write_bin == bin[2:0]))
           weight_cos[24 * bin +: 24] <= weight_write_data;
         else if (update & (pass_number == bin[2:0]))
           weight_cos[24 * bin +: 24] <= next_cos;
-        if (weight_write & write_sin & (write_bin == bin[2:0]))
+        if (weight_clear[bin])
+          weight_sin[24 * bin +: 24] <= 24'd0;
+        else if (weight_write & write_sin & (write_bin == bin[2:0]))
           weight_sin[24 * bin +: 24] <= weight_write_data;
         else if (update & (pass_number == bin[2:0]))
           weight_sin[24 * bin +: 24] <= next_sin;

@@ -96,7 +96,7 @@ module adccal_tb;
   int valid_out_words = 0;
 
   // Register port state
-  typedef enum int {IDLE, WAIT_ACK, WAIT_DROP} access_state_t;
+  typedef enum int {IDLE, WAIT_ACK, WAIT_HOLD, WAIT_DROP} access_state_t;
   access_state_t access_state = IDLE;
   int reg_edge = -1;
   int next_operation = 0;
@@ -226,7 +226,7 @@ module adccal_tb;
       return;
     end
     for (int i = 0; i < operation_count; i++) begin
-      if ($isunknown(operations[i]) || operations[i][115:112] != 4'h0 || operations[i][79:76] > 4'd3) begin
+      if ($isunknown(operations[i]) || operations[i][115:112] != 4'h0 || operations[i][79:76] > 4'd4) begin
         fail($sformatf("regs.hex line %0d unreadable: %h", i, operations[i]));
         return;
       end
@@ -420,9 +420,9 @@ module adccal_tb;
     logic [115:0] operation;
     int late;
     operation = operations[index];
-    reg_we = (operation[79:76] == 4'd0);
+    reg_we = (operation[79:76] == 4'd0) || (operation[79:76] == 4'd4);
     reg_addr = operation[73:64];
-    reg_wdata = (operation[79:76] == 4'd0) ? operation[63:32] : 32'd0;
+    reg_wdata = reg_we ? operation[63:32] : 32'd0;
     reg_req = 1'b1;
     access_state = WAIT_ACK;
     access_wait = 0;
@@ -520,10 +520,17 @@ module adccal_tb;
           $display("register request after a port reset acknowledged %0d reg_clk cycles after it was raised",
                    reg_edge - access_start_edge);
         end
-        end_access();
         if (access_wait + 1 > longest_ack_wait) longest_ack_wait = access_wait + 1;
-        access_state = WAIT_DROP;
         access_wait = 0;
+        // Hold reg_req after the acknowledge for the cycles in the mask field
+        if (operation[79:76] == 4'd4 && operation[31:0] > 0) begin
+          $display("register operation %0d: reg_req held %0d reg_clk cycles after reg_ack", current_operation,
+                   operation[31:0]);
+          access_state = WAIT_HOLD;
+        end else begin
+          end_access();
+          access_state = WAIT_DROP;
+        end
       end else if (counting && access_wait + 1 > HANDSHAKE_LIMIT) begin
         fail($sformatf("cycle %0d: register operation %0d: no reg_ack within %0d reg_clk cycles",
                        core_edges, current_operation, HANDSHAKE_LIMIT));
@@ -531,6 +538,15 @@ module adccal_tb;
         access_state = IDLE;
       end else if (counting) begin
         access_wait++;
+      end
+    end else if (access_state == WAIT_HOLD) begin
+      if (ack_now !== 1'b1)
+        fail($sformatf("cycle %0d: reg_ack fell while reg_req was held high", core_edges));
+      access_wait++;
+      if (access_wait >= int'(operations[current_operation][31:0])) begin
+        end_access();
+        access_state = WAIT_DROP;
+        access_wait = 0;
       end
     end else if (access_state == WAIT_DROP) begin
       if (ack_now === 1'b0) begin
