@@ -75,10 +75,7 @@
    "+test=dr9_capture",
    "+test=core_reset",
    "+test=reg_reset",
-   "+test=limits",
-   "+test=dr12_restore",
-   "+test=dr13_bin_move",
-   "+test=dr14_held_ack"
+   "+test=limits"
   ],
   "timescale": "1ns/1ps"
  },

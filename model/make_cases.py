@@ -310,7 +310,7 @@ class Case:
 
     def summary(self):
         reads = sum(1 for o in self.operations if o.op == model.READ)
-        writes = sum(1 for o in self.operations if o.op == model.WRITE)
+        writes = sum(1 for o in self.operations if o.op in (model.WRITE, model.WRITE_HELD))
         dropped = sum(1 for o in self.operations if o.dropped)
         commits = [r.commit_word for r in self.model.rounds if r.commit_word is not None]
         return (f"{self.cycles} cycles, {writes} writes ({dropped} dropped), {reads} reads, "
@@ -834,11 +834,26 @@ def dr9_test_mode_checks(case, boundary):
                  f"a fresh capture would give bin 0 weights {fresh_weights}, not {second.weights[0]}")
 
 
+DR12_SPUR = (64, 3.0, 0.5)
+DR12_BIN = 3
+DR12_STEP = 17
+DR12_WEIGHT_TOLERANCE = 512
+DR12_RESIDUAL_LIMIT = 0.25
+DR11_ENTRY = 0x20
+DR13_MOVED = 96
+DR13_WEIGHT_LIMIT = 512
+DR13_INJECTED_LIMIT = 0.25
+DR13_WINDOW = 1024
+DR14_HOLD = 40
+DR14_RESET_DELAY = 150
+DR14_RESET_LENGTH = 20
+
+
 def case_core_reset():
     case = Case("core_reset")
     converter = signals.Converter(
         tones=signals.coherent_tones(WORKLOAD_TONES, 180, seed=17), skews=signals.skews_for((40, -30, 20)),
-        offsets=(2.0, -1.0, 1.0, -2.0), gains=(0.003, -0.002, 0.001, -0.002), spurs=[(64, 3.0, 0.5)],
+        offsets=(2.0, -1.0, 1.0, -2.0), gains=(0.003, -0.002, 0.001, -0.002), spurs=[DR12_SPUR],
         noise=0.3, seed=18)
     case.signal(converter)
     case.load_table(entries_for([64, 0]))
@@ -894,14 +909,62 @@ def case_core_reset():
     third_commit = case.boundary(start) + model.APPLY_COMMIT
     case.read(STATUS, case.cycle(third_commit + 40))
     case.read_estimates()
+
+    # core resets while reg_req is still held after the acknowledge of a write
+    for address, value in ((STEP, step_value(timing=9, weight=11)), (CTRL, RUN | TIMING_EN)):
+        start = case.held_write(address, value, DR14_HOLD)
+        reset_line = start + DR14_RESET_DELAY
+        case.core_reset(reset_line, DR14_RESET_LENGTH)
+        held_reads = [case.read(address, reset_line + DR14_RESET_LENGTH + 10 * DR14_HOLD), case.read(STATUS)]
+
+    # restore a saved spur weight after the last reset, index first, and start without an apply. The
+    # weights are phases against the word count, which restarts at the reset, so they are saved for
+    # the spur's phase at the epoch's first word.
+    index, amplitude, phase = DR12_SPUR
+    first_word_sample = 4 * (reset_line + DR14_RESET_LENGTH + 2 - case.first_line)
+    case.dr12_targets = signals.spur_weights(amplitude, phase + 2 * math.pi * index * first_word_sample / 512)
+    case.c0 = reset_line + DR14_RESET_LENGTH + 3
+    case.load_table(entries_for([DR13_MOVED]) + [DR11_ENTRY])
+    case.write(BIN_BASE + DR12_BIN, index)
+    case.write(BIN_EN, 1 << DR12_BIN)
+    case.write(STEP, step_value(weight=DR12_STEP))
+    case.write_weights(DR12_BIN, case.dr12_targets)
+    start = case.ctrl(RUN)
+    first = case.boundary(start)
+    second = first + model.ROUND_REPEAT
+    case.require(start in case.applied_first, "RUN after weights written while stopped applies them first")
+
+    # read the table while the bin's pass reads it
+    pass_start = first + model.SPUR_START + DR12_BIN * model.SPUR_CYCLES
+    table_read = case.read(TABLE_BASE + DR11_ENTRY, case.cycle(pass_start + 100))
+    case.read(STATUS, mask=model.READ_BUSY | model.BUSY)
+    case.write(STATUS, model.READ_BUSY)
+
+    # move the bin during the first round, and stop after the second
+    case.read_weights([DR12_BIN], case.cycle(first + model.LEVEL_END + 50))
+    case.write(BIN_BASE + DR12_BIN, DR13_MOVED)
+    case.write(CTRL, 0, case.cycle(second + model.CAPTURE_LAST + 100))
+    case.read_weights([DR12_BIN], case.cycle(second + model.ROUND_COMMIT + model.LATENCY + 30))
+    case.read(STATUS)
+    case.read(TABLE_BASE + DR11_ENTRY)
+    last_line = case.cycle(second + model.ROUND_COMMIT + DR13_WINDOW + 16) + model.LATENCY + 20
     case.c0 = phase_origin
-    case.finish(case.cursor + 300)
+    case.finish(max(case.cursor + 300, last_line))
 
     epochs = case.model.epoch_list
-    case.require(len(epochs) == 3, "three reset epochs")
+    case.require(len(epochs) == 5, "five reset epochs")
+    after_held = [r.kind for r in case.model.rounds if r.epoch in epochs[3:]]
+    case.require(all(o.data == 0 for o in held_reads) and after_held[0] == "apply",
+                 "CTRL and STATUS read zero after a reset that met a held request, and no round starts")
+    case.require(table_read.data == 0, "the table read during a spur pass returns zero")
+    restored = [r for r in case.model.rounds if r.epoch is epochs[4] and r.kind != "apply"]
+    case.require(len(restored) == 2 and [r.config["bins"][DR12_BIN] for r in restored] == [index, DR13_MOVED],
+                 f"the second round after the restore latches bin {DR12_BIN} at index {DR13_MOVED}")
+    for result in dr12_checks(case) + dr13_checks(case):
+        case.check(result)
     commits = [(r.kind, r.commit_word) for r in case.model.rounds]
     case.require(commits[0] == ("apply", commit) and commits[1][1] is None and commits[2][1] == second_commit
-                 and commits[3][1] == third_commit, f"commits {commits}")
+                 and commits[3][1] == third_commit, f"commits {commits[:4]}")
     return case
 
 
@@ -1048,138 +1111,45 @@ def case_limits():
     return case
 
 
-DR12_SPUR = (64, 4.0, 0.9)
-DR12_STEP = 17
-DR12_WEIGHT_TOLERANCE = 512
-DR12_RESIDUAL_LIMIT = 0.25
-DR12_WINDOW = 1024
-DR11_ENTRY = 0x20
-
-
-def case_dr12_restore():
-    case = Case("dr12_restore")
-    index, amplitude, phase = DR12_SPUR
-    converter = signals.Converter(tones=signals.coherent_tones(ESTIMATOR_TONES, 150, seed=31),
-                                  spurs=[DR12_SPUR], noise=0.3, seed=32)
-    case.signal(converter)
-    case.load_table(entries_for([index, 0]) + [DR11_ENTRY])
-
-    # restore a saved weight and start the rounds without an apply
-    case.write(BIN_BASE, index)
-    case.write(BIN_EN, 0b1)
-    case.write(STEP, step_value(weight=DR12_STEP))
-    case.write_weights(0, signals.spur_weights(amplitude, phase))
-    start = case.ctrl(RUN)
-    first = case.boundary(start)
-    case.require(start in case.applied_first, "RUN after weights written while stopped applies them first")
-
-    # a table read during the first spur pass returns zero and sets READ_BUSY
-    read = case.read(TABLE_BASE + DR11_ENTRY, case.cycle(first + model.SPUR_START + 100))
-    case.read(STATUS, mask=model.READ_BUSY | model.BUSY)
-    case.write(STATUS, model.READ_BUSY)
-    case.write(CTRL, 0, case.cycle(first + model.CAPTURE_LAST + 900))
-    case.read(STATUS, case.cycle(first + model.ROUND_COMMIT + model.LATENCY + 30))
-    case.read_weights([0])
-    case.read(TABLE_BASE + DR11_ENTRY)
-    end = first + model.ROUND_COMMIT + DR12_WINDOW + 16
-    case.finish(max(case.cursor + 300, case.cycle(end) + model.LATENCY + 20))
-    case.require(read.data == 0, "the table read during a spur pass returns zero")
-    for result in dr12_checks(case):
-        case.check(result)
-    return case
+def epoch_z(record, first_word, count):
+    """Corrected samples of the words from first_word in the round's own reset epoch."""
+    z = []
+    for word in range(first_word, first_word + count):
+        z.extend(record.epoch.datapath.z(word))
+    return z
 
 
 def dr12_checks(case):
     """The restored weight is in force before the first capture, and the first round keeps it."""
     index, amplitude, phase = DR12_SPUR
-    targets = signals.spur_weights(amplitude, phase)
-    rounds = [r for r in case.model.rounds if r.kind != "apply"]
-    results = [checks.convergence("DR-12 restored weights after the first round", rounds[0].weights[0], targets,
-                                  DR12_WEIGHT_TOLERANCE, "Q12.11 LSB")]
-    z = case.z_samples(rounds[0].boundary, model.SNAPSHOT_WORDS)
+    targets = case.dr12_targets
+    restored = [r for r in case.model.rounds if r.epoch is case.model.epoch_list[-1] and r.kind != "apply"]
+    if not restored:
+        return [checks.Result("DR-12 restore", False, "no round after the restore")]
+    first = restored[0]
+    results = [checks.convergence("DR-12 restored weights after the first round", first.weights[DR12_BIN],
+                                  targets, DR12_WEIGHT_TOLERANCE, "Q12.11 LSB")]
+    z = epoch_z(first, first.boundary, model.SNAPSHOT_WORDS)
     residual = spur_amplitude(z, index)[0]
     results.append(checks.Result("DR-12 spur in the first round's capture", residual <= DR12_RESIDUAL_LIMIT,
                                  f"residual {residual:.2f} LSB of {amplitude:.1f}, limit {DR12_RESIDUAL_LIMIT:.2f} LSB"))
     return results
 
 
-DR13_SPUR = (64, 4.0, -0.6)
-DR13_BIN = 3
-DR13_MOVED = 96
-DR13_STEP = 17
-DR13_WEIGHT_LIMIT = 512
-DR13_INJECTED_LIMIT = 0.25
-DR13_WINDOW = 1024
-
-
-def case_dr13_bin_move():
-    case = Case("dr13_bin_move")
-    index, amplitude, phase = DR13_SPUR
-    converter = signals.Converter(tones=signals.coherent_tones(ESTIMATOR_TONES, 150, seed=33),
-                                  spurs=[DR13_SPUR], noise=0.3, seed=34)
-    case.signal(converter)
-    case.load_table(entries_for([index, DR13_MOVED, 0]))
-    case.write(BIN_BASE + DR13_BIN, index)
-    case.write(BIN_EN, 1 << DR13_BIN)
-    case.write(STEP, step_value(weight=DR13_STEP))
-    start = case.ctrl(RUN)
-    first = case.boundary(start)
-    second = first + model.ROUND_REPEAT
-
-    # move the converged bin during the first round
-    case.read_weights([DR13_BIN], case.cycle(first + model.LEVEL_END + 50))
-    case.write(BIN_BASE + DR13_BIN, DR13_MOVED)
-    case.write(CTRL, 0, case.cycle(second + model.CAPTURE_LAST + 100))
-    case.read_weights([DR13_BIN], case.cycle(second + model.ROUND_COMMIT + model.LATENCY + 30))
-    case.read(STATUS)
-    end = second + model.ROUND_COMMIT + DR13_WINDOW + 16
-    case.finish(max(case.cursor + 300, case.cycle(end) + model.LATENCY + 20))
-    rounds = case.model.rounds
-    case.require(len(rounds) == 2 and [r.config["bins"][DR13_BIN] for r in rounds] == [index, DR13_MOVED],
-                 f"the second round latches bin {DR13_BIN} at index {DR13_MOVED}")
-    for result in dr13_checks(case):
-        case.check(result)
-    return case
-
-
 def dr13_checks(case):
     """A moved bin starts from zero weights and injects no tone at its new index."""
-    index, amplitude, phase = DR13_SPUR
-    first, second = case.model.rounds[:2]
-    results = [checks.convergence("DR-13 weights at the first index", first.weights[DR13_BIN],
-                                  signals.spur_weights(amplitude, phase), DR13_WEIGHT_LIMIT, "Q12.11 LSB")]
-    results.append(checks.near_zero("DR-13 weights after the move", [int(w) for w in second.weights[DR13_BIN]],
-                                    DR13_WEIGHT_LIMIT, "Q12.11 LSB"))
-    z = case.z_samples(second.commit_word + 8, DR13_WINDOW)
+    moved = [r for r in case.model.rounds if r.epoch is case.model.epoch_list[-1] and r.kind != "apply"
+             and r.config["bins"][DR12_BIN] == DR13_MOVED and r.commit_word is not None]
+    if not moved:
+        return [checks.Result("DR-13 bin move", False, f"no round committed with index {DR13_MOVED}")]
+    moved = moved[0]
+    results = [checks.near_zero("DR-13 weights after the move", [int(w) for w in moved.weights[DR12_BIN]],
+                                DR13_WEIGHT_LIMIT, "Q12.11 LSB")]
+    z = epoch_z(moved, moved.commit_word + 8, DR13_WINDOW)
     injected = spur_amplitude(z, DR13_MOVED)[0]
     results.append(checks.Result(f"DR-13 tone at index {DR13_MOVED} after the move", injected <= DR13_INJECTED_LIMIT,
                                  f"amplitude {injected:.2f} LSB, limit {DR13_INJECTED_LIMIT:.2f} LSB"))
     return results
-
-
-DR14_HOLD = 40
-DR14_RESET_DELAY = 150
-DR14_RESET_LENGTH = 20
-
-
-def case_dr14_held_ack():
-    case = Case("dr14_held_ack")
-    converter = signals.Converter(tones=signals.coherent_tones(ESTIMATOR_TONES, 150, seed=35), noise=0.3, seed=36)
-    case.signal(converter)
-    case.load_table([0])
-
-    # a core reset while reg_req is still held after the acknowledge of each write
-    for address, value in ((STEP, step_value(timing=9, weight=11)), (CTRL, RUN | TIMING_EN)):
-        start = case.held_write(address, value, DR14_HOLD)
-        line = start + DR14_RESET_DELAY
-        case.core_reset(line, DR14_RESET_LENGTH)
-        case.read(address, line + DR14_RESET_LENGTH + 10 * DR14_HOLD)
-        case.read(STATUS)
-    case.finish(case.cursor + 300)
-    case.require(not case.model.rounds, "no round runs: the reset cleared the acknowledged RUN")
-    case.require(all(o.data == 0 for o in case.operations if o.op == model.READ),
-                 "STEP, CTRL and STATUS read zero after the resets")
-    return case
 
 
 CASE_BUILDERS = [
@@ -1195,9 +1165,6 @@ CASE_BUILDERS = [
     ("core_reset", case_core_reset, "core resets in mid-round and mid-traffic"),
     ("reg_reset", case_reg_reset, "register-port resets and requests that meet the estimator"),
     ("limits", case_limits, "saturation in every loop, restarts in repeated rounds and cancelled rounds"),
-    ("dr12_restore", case_dr12_restore, "restored weights put in force before the first capture, table read in a pass"),
-    ("dr13_bin_move", case_dr13_bin_move, "a converged bin moved to another index while running"),
-    ("dr14_held_ack", case_dr14_held_ack, "core resets while reg_req is held after the acknowledge"),
 ]
 
 

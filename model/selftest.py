@@ -70,14 +70,14 @@ def keep_moved_weights(self, t):
 
 def dr12():
     # values written while stopped wait for the first commit of a round
-    case = patched(model.Adccal, "applies_first", apply_only_on_request, lambda: build(make_cases.case_dr12_restore))
+    case = patched(model.Adccal, "applies_first", apply_only_on_request, lambda: build(make_cases.case_core_reset))
     return make_cases.dr12_checks(case)
 
 
 def dr13():
     # a moved bin keeps the weights of its old index
     case = patched(model.Adccal, "clear_moved_weights", keep_moved_weights,
-                   lambda: build(make_cases.case_dr13_bin_move))
+                   lambda: build(make_cases.case_core_reset))
     return make_cases.dr13_checks(case)
 
 
