@@ -44,6 +44,34 @@ DR-9   medium    Only the 256 captured words were checked for    ``in_valid`` mu
                  invalid neighbour corrupted up to 14.5 LSB.
 =====  ========  ==============================================  ===================================  =====================
 
+A second review of the plan worked five further cases through it. Each is covered by a bench run
+or a model check, and each failed on the design before its fix (DR-11 passed, because the table
+read was already refused while the estimator runs). The bench allows twelve runs, so DR-11 to DR-14
+run at the end of ``core_reset``.
+
+=====  ========  ==============================================  ===================================  =====================
+id     severity  failing case                                    fix                                  covered by
+=====  ========  ==============================================  ===================================  =====================
+DR-10  high      DR10_PLACEHOLDER
+DR-11  medium    A table read while a spur pass reads the        Already specified: a table read      core_reset
+                 single-port table would give the correlator     while BUSY never reaches the
+                 a wrong entry or stall the port for 12 µs.      memory, returns zero and sets
+                                                                 ``READ_BUSY``. The run reads entry
+                                                                 0x20 in bin 3's pass and checks
+                                                                 the weights bit for bit.
+DR-12  high      Weights restored while stopped took effect      ``RUN`` or ``ONCE`` after values     core_reset
+                 only at the first round's commit, so the first  written while stopped runs an
+                 pass found the whole spur again and the weight  apply first. The first capture's
+                 doubled (3 LSB spur: error 5,346 LSB).          spur residual is 0.05 LSB.
+DR-13  high      A bin moved while running kept its weights,     A bin's weights are cleared when a   core_reset
+                 so resynthesis built a 3 LSB tone at the new    capture or apply latches an index
+                 index that the converter never had.             other than theirs.
+DR-14  medium    A core reset while ``reg_req`` was still high   The port withdraws its request once  core_reset
+                 after ``reg_ack`` made the core side perform    the acknowledge returns and holds
+                 the finished write again, so ``RUN`` was set    ``reg_ack`` itself until ``reg_req``
+                 after the reset that should have cleared it.    falls.
+=====  ========  ==============================================  ===================================  =====================
+
 The budgets that the review recomputed and found to hold are derived in the specification: the
 macro area of 2,478 µm², the 300 × 60 µm core at 53%, the pin counts of 50 south, 65 north and
 98 west, port delays with over 300 ps of slack at SS, the memories' clock-to-output of 240 ps

@@ -189,3 +189,9 @@ To load values of your own, such as a saved calibration after a core reset, stop
 write each bin's index before its weights, write the coefficients, levels and weights, and then
 write ``APPLY``. The waveform and the new values take effect at a boundary about 4,300 cycles
 later. If you write ``RUN`` or ``ONCE`` instead, the same apply runs before the first capture.
+
+Note that a spur weight holds the spur's phase against the word count, which restarts at every core
+reset. Weights saved before a reset cancel the spur after it only if the reset ends at the same
+phase of the spur's period. Otherwise rotate each bin's cosine and sine weights by 2πkD/128, where k
+is the bin's index and D is the shift of the word count in words, or let the estimator adapt them
+again.
