@@ -46,6 +46,7 @@ stream sample after any stage, output, waveform    16     Q12.4     1/16 convert
 offset o_k                                         16     Q12.4     1/16 converter LSB
 gain correction e_k (the gain is 1 + e_k)          16     Q0.15     2^-15
 differentiator output d (all five instances)       18     Q13.4     1/16 converter LSB
+filtered reference u_q of the timing estimator     19     Q14.4     1/16 converter LSB
 differentiator tap h_j                             16     Q1.14     2^-14
 high-pass tap f_m                                  16     Q0.15     2^-15
 timing coefficient c_i and channel estimate r_k    16     Q0.15     2^-15 sample period
@@ -208,13 +209,13 @@ converter offsets put tones at fs/4 and fs/2 into the band that the filter passe
 
 .. code-block:: text
 
-   y[i]  = sat16(16·raw[i] - o_(i mod 4))
-   d[i]  = sat18(rnd_14(Σ_j h_j·(y[i+j] - y[i-j])))                       H ≤ i ≤ 1023-H
-   x[i]  = sat16(y[i] - sat16(rnd_15(r_(i mod 4)·d[i])))
-   e[i]  = sat16(rnd_15(Σ_m f_m·x[i-m]))                                  m = 0 to 22
-   P     = e[i]·d[i-11]
-   g_q   = sat18(rnd_(s_t)(m_q[(i-11) mod 4]·P))                          q = 1, 2, 3
-   c_q   = sat16(c_q - rnd_14(c_q) + g_q)
+   y[i]   = sat16(16·raw[i] - o_(i mod 4))
+   d[i]   = sat18(rnd_14(Σ_j h_j·(y[i+j] - y[i-j])))                      H ≤ i ≤ 1023-H
+   x[i]   = sat16(y[i] - sat16(rnd_15(r_(i mod 4)·d[i])))
+   e[i]   = sat16(rnd_15(Σ_m f_m·x[i-m]))                                 m = 0 to 22
+   u_q[i] = rnd_15(Σ_m f_m·m_q[(i-m) mod 4]·d[i-m])                      q = 1, 2, 3
+   g_q    = sat18(rnd_(s_t)(e[i]·u_q[i]))
+   c_q    = sat16(c_q - rnd_14(c_q) + g_q)
 
 The modulation values are m_1 = (2, 0, -2, 0), m_2 = (0, -2, 0, 2) and m_3 = (1, -1, 1, -1) for
 channels 0 to 3. The high-pass filter has 23 symmetric taps with its group delay of 11 samples, a
@@ -225,9 +226,43 @@ weighted least-squares design with its stopband from 0 to 0.78π and its passban
    f_0 … f_22 = 238, -410, 520, -475, 191, 379, -1223, 2256, -3337, 4288, -4941, 5173,
                 -4941, 4288, -3337, 2256, -1223, 379, 191, -475, 520, -410, 238
 
+Each gradient multiplies the filtered error by its reference u_q, the modulated derivative passed
+through the same high-pass filter. This is the filtered-reference LMS of "Adaptive Calibration of
+Frequency Response Mismatches in Time-Interleaved Analog-to-Digital Converters", section 3.3. The
+mean correction of a coefficient error is then proportional to H² at the coefficient's images,
+where H is the filter's zero-phase response, so it never has the wrong sign. The same section
+allows the reference to be only delayed by the filter's group delay of 11 samples, which corrects
+in proportion to H itself. Narrowband input can make that negative. For one tone at 0.0996π the
+images of c1 and c2 lie at 0.40π and 0.60π in the stopband, where H(0.40π) + H(0.60π) = -0.0116,
+and c1 and c2 then diverge from their ideal values.
+
+u_q is exact and needs no saturation. Only the taps of one parity contribute to u_1 and to u_2,
+and their magnitudes sum to at most 20,900, while all 23 contribute to u_3 with a sum of 41,689.
+With d within ±2^17 every u_q lies within ±167,200, which fits 19 bits (Q14.4). The product
+e[i]·u_q[i] therefore stays below 32,768 · 167,200 < 2^33 in magnitude, and every step shift of 34
+or more gives g_q = 0.
+
+With S_r = Σ f_m·d[i-m] over the taps m ≡ r (mod 4), and indices of S taken mod 4, the references
+are
+
+.. code-block:: text
+
+   u_1[i] = rnd_15(2·(S_i - S_(i+2)))
+   u_2[i] = rnd_15(2·(S_(i+1) - S_(i+3)))
+   u_3[i] = rnd_15((S_i + S_(i+2)) - (S_(i+1) + S_(i+3)))
+
+so the hardware weighs each derivative by its tap once and combines four class sums by the phase
+of i. Because the taps are symmetric, S_1 and S_3 each pair their own taps, and S_0 and S_2 mirror
+each other.
+
+A coefficient whose images all lie in the stopband is barely observable, because its reference is
+a few hundredths of d. On one tone of 1,800 LSB at 0.0996π, the errors of c1 and c2 do not grow
+at step shifts of 15 to 18, where most of their gradients round to zero. At 14 the rounding lets
+c1 and c2 drift away from their ideal values by about 38 LSB a round.
+
 Only samples whose whole window lies inside the snapshot produce updates, which is
 i = H + 22 to 1023 - H (990 updates at DIFF_TAPS = 13). Every such sample updates all three
-coefficients, with g_q = 0 where m_q is zero, so each coefficient leaks on every update.
+coefficients, so each coefficient leaks on every update.
 
 x[i] uses the channel estimate formed from the coefficients after the updates of every sample up to
 i - 9, and of none after it. This offset of nine samples is the loop's update delay seen from the
@@ -250,8 +285,10 @@ gradient (product and shift)              2
 update                                    1
 ========================================  ======
 
-Lane 0 of a word therefore updates after 11 edges and lane 3 after 14. No transport register fits
-between the raw snapshot and the timing estimator, so the estimator stands beside that macro.
+Lane 0 of a word therefore updates after 11 edges and lane 3 after 14. The references form beside
+the product, subtract and high-pass steps and take the same five edges from d[i], so they do not
+lengthen the budget. No transport register fits between the raw snapshot and the timing estimator,
+so the estimator stands beside that macro.
 
 Spur passes
 ~~~~~~~~~~~

@@ -41,7 +41,6 @@ TIMING_LEAK = 14
 WEIGHT_LEAK = 20
 LEVEL_LEAK = 12
 TIMING_DELAY = 9
-HIGHPASS_DELAY = 11
 MODULATION = ((2, 0, -2, 0), (0, -2, 0, 2), (1, -1, 1, -1))
 
 # Register map
@@ -141,6 +140,17 @@ class ModelError(Exception):
 
 # Estimator passes
 
+def filtered_reference(d, i):
+    """u_1 to u_3 of sample i: each modulated derivative through the high-pass filter."""
+    reference = []
+    for modulation in MODULATION:
+        total = 0
+        for m in range(len(HIGHPASS)):
+            total += HIGHPASS[m] * modulation[(i - m) % 4] * d[i - m]
+        reference.append(rnd(total, 15))
+    return reference
+
+
 def timing_pass(raw, offsets, coefficients, step, taps):
     """Timing pass over 1,024 raw samples. Returns the coefficients and the update count."""
     half = len(taps)
@@ -174,9 +184,8 @@ def timing_pass(raw, offsets, coefficients, step, taps):
             for m in range(len(HIGHPASS)):
                 total += HIGHPASS[m] * x[i - m]
             error = sat(rnd(total, 15), 16)
-            product = error * d[i - HIGHPASS_DELAY]
-            channel = (i - HIGHPASS_DELAY) % 4
-            gradients[i] = [sat(rnd(MODULATION[q][channel] * product, step), 18) for q in range(3)]
+            reference = filtered_reference(d, i)
+            gradients[i] = [sat(rnd(error * reference[q], step), 18) for q in range(3)]
 
     for sample in sorted(gradients):
         update(sample)
