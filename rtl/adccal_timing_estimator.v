@@ -19,19 +19,23 @@ module adccal_timing_estimator #(
   output wire [63:0] estimates
 );
 
+  `include "adccal_coefficients.vh"
+
   localparam HALF = (DIFF_TAPS - 1) / 2;
   localparam LINE = (HALF >= 4) ? 2 * HALF : HALF + 4;
 
   // A pass counts its cycles from 0 after the start pulse. Sample j is
   // serialised in count j + 1, and sample i has its estimate selected in count
-  // i + H + 3, its gradient product in i + H + 9, its gradient shift in
-  // i + H + 10 and its update in i + H + 11. Samples H + 22 to 1023 - H update.
+  // i + H + 3, its reference products in i + H + 6, its class sums in i + H + 7,
+  // its references in i + H + 8, its gradient products in i + H + 9, its
+  // gradient shifts in i + H + 10 and its update in i + H + 11. Samples H + 22 to
+  // 1023 - H update.
   localparam [10:0] HALF_COUNT = DIFF_TAPS[11:1];
   localparam [10:0] LAST_COUNT = 11'd1034;
   localparam [10:0] FIRST_SHIFT_COUNT = {HALF_COUNT[9:0], 1'b0} + 11'd32;
   localparam [10:0] LAST_SHIFT_COUNT = 11'd1033;
   localparam [1:0] ESTIMATE_LAG = HALF_COUNT[1:0] + 2'd3;
-  localparam [1:0] GRADIENT_LAG = HALF_COUNT[1:0];
+  localparam [1:0] REFERENCE_LAG = HALF_COUNT[1:0];
 
   localparam signed [16:0] SAMPLE_LARGEST = 17'sd32767;
   localparam signed [16:0] SAMPLE_SMALLEST = -17'sd32768;
@@ -41,9 +45,9 @@ module adccal_timing_estimator #(
   localparam signed [18:0] UPDATE_SMALLEST = -19'sd32768;
   localparam signed [18:0] ROUNDED_LARGEST = 19'sd32767;
   localparam signed [18:0] ROUNDED_SMALLEST = -19'sd32768;
-  localparam signed [36:0] GRADIENT_LARGEST = 37'sd131071;
-  localparam signed [36:0] GRADIENT_SMALLEST = -37'sd131072;
-  localparam [5:0] LONGEST_SHIFT = 6'd35;
+  localparam signed [34:0] GRADIENT_LARGEST = 35'sd131071;
+  localparam signed [34:0] GRADIENT_SMALLEST = -35'sd131072;
+  localparam [5:0] LONGEST_SHIFT = 6'd34;
 
   integer position;
   integer stage;
@@ -251,11 +255,11 @@ module adccal_timing_estimator #(
     .filtered(filtered)
   );
 
-  // Delay the derivative to meet the filtered sample eleven samples later
-  reg signed [17:0] derivative_line [1:16];
+  // Keep the derivatives of the reference window
+  reg signed [17:0] derivative_line [1:24];
 
   always @(posedge clk) begin
-    for (stage = 1; stage <= 16; stage = stage + 1) begin
+    for (stage = 1; stage <= 24; stage = stage + 1) begin
       if (!rst_n)
         derivative_line[stage] <= 18'sd0;
       else if (stage == 1)
@@ -265,88 +269,183 @@ module adccal_timing_estimator #(
     end
   end
 
-  // Multiply the filtered sample by the older derivative in two halves
-  wire [1:0] gradient_channel = pass_count[1:0] - GRADIENT_LAG;
-  wire signed [8:0] filtered_low = {1'b0, filtered[7:0]};
-  wire signed [7:0] filtered_high = filtered[15:8];
-  wire signed [17:0] derivative_older = derivative_line[16];
+  // Index the window of sample i by age. Its reference forms in the three counts
+  // after d[i] reaches derivative_line[2], so older[m] is d[i-m] as it is weighed.
+  wire signed [17:0] older [0:22];
 
-  reg signed [25:0] gradient_high;
-  reg signed [26:0] gradient_low;
-  reg               single_negative;
-  reg               double_negative;
-  reg               double_second;
+  genvar age;
+  generate
+    for (age = 0; age <= 22; age = age + 1) begin : gen_older
+      assign older[age] = derivative_line[age + 2];
+    end
+  endgenerate
+
+  // Pre-add the symmetric pairs of the odd classes, d[i-m] + d[i-22+m] for m = 1, 3, 5, 7, 9
+  reg signed [18:0] derivative_pair [0:4];
+
+  always @(posedge clk) begin
+    for (position = 0; position <= 4; position = position + 1) begin
+      if (!rst_n)
+        derivative_pair[position] <= 19'sd0;
+      else
+        derivative_pair[position] <= derivative_line[2 * position + 2] + derivative_line[22 - 2 * position];
+    end
+  end
+
+  // Weigh the window by the high-pass taps, two products to a register. The taps
+  // are symmetric, so f_m = f_(22-m).
+  localparam signed [15:0] TAP_0 = highpass_tap(0);
+  localparam signed [15:0] TAP_1 = highpass_tap(1);
+  localparam signed [15:0] TAP_2 = highpass_tap(2);
+  localparam signed [15:0] TAP_3 = highpass_tap(3);
+  localparam signed [15:0] TAP_4 = highpass_tap(4);
+  localparam signed [15:0] TAP_5 = highpass_tap(5);
+  localparam signed [15:0] TAP_6 = highpass_tap(6);
+  localparam signed [15:0] TAP_7 = highpass_tap(7);
+  localparam signed [15:0] TAP_8 = highpass_tap(8);
+  localparam signed [15:0] TAP_9 = highpass_tap(9);
+  localparam signed [15:0] TAP_10 = highpass_tap(10);
+  localparam signed [15:0] TAP_11 = highpass_tap(11);
+
+  reg signed [31:0] even_term [0:5];
+  reg signed [31:0] odd_term [0:3];
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      gradient_high <= 26'sd0;
-      gradient_low <= 27'sd0;
-      single_negative <= 1'b0;
-      double_negative <= 1'b0;
-      double_second <= 1'b0;
+      for (position = 0; position <= 5; position = position + 1)
+        even_term[position] <= 32'sd0;
+      for (position = 0; position <= 3; position = position + 1)
+        odd_term[position] <= 32'sd0;
     end else begin
-      gradient_high <= filtered_high * derivative_older;
-      gradient_low <= filtered_low * derivative_older;
-      single_negative <= gradient_channel[0];
-      double_negative <= gradient_channel[0] ^ gradient_channel[1];
-      double_second <= gradient_channel[0];
+      even_term[0] <= older[0] * TAP_0 + older[4] * TAP_4;
+      even_term[1] <= older[8] * TAP_8 + older[12] * TAP_10;
+      even_term[2] <= older[16] * TAP_6 + older[20] * TAP_2;
+      even_term[3] <= older[2] * TAP_2 + older[6] * TAP_6;
+      even_term[4] <= older[10] * TAP_10 + older[14] * TAP_8;
+      even_term[5] <= older[18] * TAP_4 + older[22] * TAP_0;
+      odd_term[0] <= derivative_pair[0] * TAP_1 + derivative_pair[2] * TAP_5;
+      odd_term[1] <= derivative_pair[4] * TAP_9;
+      odd_term[2] <= derivative_pair[1] * TAP_3 + derivative_pair[3] * TAP_7;
+      odd_term[3] <= older[11] * TAP_11;
+    end
+  end
+
+  // Sum the classes of taps m = r mod 4 into S_0 - S_2, S_0 + S_2, S_1 - S_3 and
+  // S_1 + S_3. A class sum stays below 10,635 * 2^17 < 2^31 in magnitude, and the
+  // sum or difference of two below 20,900 * 2^17 < 2^32.
+  reg signed [32:0] even_difference;
+  reg signed [32:0] even_sum;
+  reg signed [32:0] odd_difference;
+  reg signed [32:0] odd_sum;
+
+  wire signed [32:0] class_0 = even_term[0] + even_term[1] + even_term[2];
+  wire signed [32:0] class_1 = odd_term[0] + odd_term[1];
+  wire signed [32:0] class_2 = even_term[3] + even_term[4] + even_term[5];
+  wire signed [32:0] class_3 = odd_term[2] + odd_term[3];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      even_difference <= 33'sd0;
+      even_sum <= 33'sd0;
+      odd_difference <= 33'sd0;
+      odd_sum <= 33'sd0;
+    end else begin
+      even_difference <= class_0 - class_2;
+      even_sum <= class_0 + class_2;
+      odd_difference <= class_1 - class_3;
+      odd_sum <= class_1 + class_3;
+    end
+  end
+
+  // Select the references of phase p = i mod 4. u_1 takes S_0 - S_2 at even p and
+  // S_1 - S_3 at odd p, u_2 takes the other difference, and u_3 takes
+  // (S_0 + S_2) - (S_1 + S_3). The phase also sets the sign of each.
+  wire [1:0] phase = pass_count[1:0] - REFERENCE_LAG;
+  wire       cosine_negative = phase[1];
+  wire       sine_negative = phase[1] ^ phase[0];
+  wire       alternating_negative = phase[0];
+
+  wire signed [32:0] cosine_term = phase[0] ? odd_difference : even_difference;
+  wire signed [32:0] sine_term = phase[0] ? even_difference : odd_difference;
+  wire signed [33:0] alternating_term = alternating_negative ? odd_sum - even_sum : even_sum - odd_sum;
+
+  // Round each reference by 15 bits. The factor 2 of u_1 and u_2 is taken by
+  // rounding 14, and rnd(-v) is formed as (~v + 2^13 + 1) >> 14.
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire signed [32:0] cosine_sum = (cosine_term ^ {33{cosine_negative}}) + {19'd0, 1'b1, 12'd0, cosine_negative};
+  wire signed [32:0] sine_sum = (sine_term ^ {33{sine_negative}}) + {19'd0, 1'b1, 12'd0, sine_negative};
+  wire signed [33:0] alternating_sum = alternating_term + 34'sd16384;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  reg signed [18:0] reference [1:3];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reference[1] <= 19'sd0;
+      reference[2] <= 19'sd0;
+      reference[3] <= 19'sd0;
+    end else begin
+      reference[1] <= cosine_sum[32:14];
+      reference[2] <= sine_sum[32:14];
+      reference[3] <= alternating_sum[33:15];
+    end
+  end
+
+  // Multiply the filtered sample by each reference in two halves
+  wire signed [8:0] filtered_low = {1'b0, filtered[7:0]};
+  wire signed [7:0] filtered_high = filtered[15:8];
+
+  reg signed [26:0] gradient_high [1:3];
+  reg signed [27:0] gradient_low [1:3];
+
+  always @(posedge clk) begin
+    for (position = 1; position <= 3; position = position + 1) begin
+      if (!rst_n) begin
+        gradient_high[position] <= 27'sd0;
+        gradient_low[position] <= 28'sd0;
+      end else begin
+        gradient_high[position] <= filtered_high * reference[position];
+        gradient_low[position] <= filtered_low * reference[position];
+      end
     end
   end
 
   // Keep the shift and its rounding half in local registers. Their inputs only
-  // change at a capture, so they are reloaded every cycle. Shifts above 35 give
-  // zero like 35 does, because the product stays below 2^33 in magnitude.
+  // change at a capture, so they are reloaded every cycle. Shifts above 34 give
+  // zero like 34 does, because every product stays below 32,768 * 167,200 < 2^33
+  // in magnitude.
   wire [5:0] shift_limited = (step_timing > LONGEST_SHIFT) ? LONGEST_SHIFT : step_timing;
 
   reg [5:0]  shift;
-  reg [36:0] rounding_half;
+  reg [33:0] rounding_half;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       shift <= 6'd0;
-      rounding_half <= 37'd0;
+      rounding_half <= 34'd0;
     end else begin
       shift <= shift_limited;
-      rounding_half <= (shift_limited == 6'd0) ? 37'd0 : (37'd1 << (shift_limited - 6'd1));
+      rounding_half <= (shift_limited == 6'd0) ? 34'd0 : (34'd1 << (shift_limited - 6'd1));
     end
   end
 
-  // Round, shift and saturate the three gradients. A negative modulation value
-  // is applied as rnd(-v) = ~floor((v + ~h) >> s), with h the rounding half, so
-  // the product is formed once for both signs.
-  wire [36:0] single_bias = rounding_half ^ {37{single_negative}};
-  wire [36:0] double_bias = rounding_half ^ {37{double_negative}};
+  // Round, shift and saturate each gradient
+  wire signed [17:0] gradient_limited [1:3];
 
-  wire signed [36:0] gradient_wide = {{3{gradient_high[25]}}, gradient_high, 8'd0};
-  wire signed [36:0] gradient_part = {{10{gradient_low[26]}}, gradient_low};
-  wire signed [36:0] single_sum = gradient_wide + gradient_part + single_bias;
-  wire signed [36:0] double_sum = {gradient_wide[35:0], 1'b0} + {gradient_part[35:0], 1'b0} + double_bias;
-  wire signed [36:0] single_shifted = single_sum >>> shift;
-  wire signed [36:0] double_shifted = double_sum >>> shift;
+  genvar index;
+  generate
+    for (index = 1; index <= 3; index = index + 1) begin : gen_gradient
+      wire signed [34:0] product_wide = {gradient_high[index], 8'd0};
+      wire signed [34:0] product_part = {{7{gradient_low[index][27]}}, gradient_low[index]};
+      wire signed [34:0] rounded_sum = product_wide + product_part + {1'b0, rounding_half};
+      wire signed [34:0] shifted = rounded_sum >>> shift;
 
-  reg signed [17:0] single_limited;
-  reg signed [17:0] double_limited;
+      assign gradient_limited[index] = (shifted > GRADIENT_LARGEST) ? GRADIENT_LARGEST[17:0] :
+                                       (shifted < GRADIENT_SMALLEST) ? GRADIENT_SMALLEST[17:0] : shifted[17:0];
+    end
+  endgenerate
 
-  always @(*) begin
-    if (single_shifted > GRADIENT_LARGEST)
-      single_limited = GRADIENT_LARGEST[17:0];
-    else if (single_shifted < GRADIENT_SMALLEST)
-      single_limited = GRADIENT_SMALLEST[17:0];
-    else
-      single_limited = single_shifted[17:0];
-
-    if (double_shifted > GRADIENT_LARGEST)
-      double_limited = GRADIENT_LARGEST[17:0];
-    else if (double_shifted < GRADIENT_SMALLEST)
-      double_limited = GRADIENT_SMALLEST[17:0];
-    else
-      double_limited = double_shifted[17:0];
-  end
-
-  wire signed [17:0] single_gradient = single_limited ^ {18{single_negative}};
-  wire signed [17:0] double_gradient = double_limited ^ {18{double_negative}};
-
-  // Route the gradients to their coefficients and mark the samples that update
+  // Mark the samples that update
   reg signed [17:0] gradient_1;
   reg signed [17:0] gradient_2;
   reg signed [17:0] gradient_3;
@@ -359,9 +458,9 @@ module adccal_timing_estimator #(
       gradient_3 <= 18'sd0;
       gradient_valid <= 1'b0;
     end else begin
-      gradient_1 <= double_second ? 18'sd0 : double_gradient;
-      gradient_2 <= double_second ? double_gradient : 18'sd0;
-      gradient_3 <= single_gradient;
+      gradient_1 <= gradient_limited[1];
+      gradient_2 <= gradient_limited[2];
+      gradient_3 <= gradient_limited[3];
       gradient_valid <= running & timing_enable & (pass_count >= FIRST_SHIFT_COUNT) & (pass_count <= LAST_SHIFT_COUNT);
     end
   end
