@@ -1026,6 +1026,81 @@ def case_limits():
     return case
 
 
+# One tone at 51/1024 cycles per sample (0.0996 pi). The images that c1 and c2 act on lie at 0.40 pi
+# and 0.60 pi, in the high-pass filter's stopband, where the sum of its two responses is negative.
+NARROWBAND_TONE = 51
+NARROWBAND_AMPLITUDE = 1800
+NARROWBAND_COEFFICIENTS = (200, -150, 100)
+NARROWBAND_SNAPSHOTS = 16
+NARROWBAND_STEP = 16
+NARROWBAND_GROWTH = 25
+# The bench case runs at a larger step, where c1 and c2 take nonzero gradients from the small references
+NARROWBAND_CASE_STEP = 14
+
+
+def narrowband_converter():
+    return signals.Converter(tones=[(NARROWBAND_TONE / 1024, NARROWBAND_AMPLITUDE, 0.4)],
+                             skews=signals.skews_for(NARROWBAND_COEFFICIENTS), noise=0.3, seed=31)
+
+
+def highpass_response(omega):
+    """Zero-phase response of the high-pass filter at omega radians per sample."""
+    taps = model.HIGHPASS
+    centre = len(taps) // 2
+    total = taps[centre] + sum(2 * taps[centre + k] * math.cos(k * omega) for k in range(1, centre + 1))
+    return total / 32768
+
+
+def case_narrowband():
+    case = Case("narrowband")
+    converter = narrowband_converter()
+    case.signal(converter)
+    case.load_table([0])
+    case.write(STEP, step_value(timing=NARROWBAND_CASE_STEP))
+    case.write_coefficients(NARROWBAND_COEFFICIENTS)
+    start = case.ctrl(RUN | TIMING_EN)
+    first = case.boundary(start)
+    second = first + model.ROUND_REPEAT
+    case.read_coefficients(case.cycle(first + model.TIMING_END + 50))
+    case.write(CTRL, TIMING_EN, case.cycle(second + model.CAPTURE_LAST + 100))
+    case.read_coefficients(case.cycle(second + model.TIMING_END + 50))
+    case.read_estimates(case.cycle(second + model.ROUND_COMMIT + model.LATENCY + 30))
+    case.read(STATUS)
+    case.finish(case.cursor + 300)
+
+    rounds = case.model.rounds
+    case.require(len(rounds) == 2 and all(r.commit_word for r in rounds), "two rounds committed")
+    for number, record in enumerate(rounds, 1):
+        raw, offsets, start_values, step = record.timing_inputs
+        moved = timing_moves(raw, offsets, start_values, step, case.model.taps)
+        case.require(min(moved) >= 0.05, f"round {number}: c1, c2 and c3 change on "
+                     f"{', '.join(f'{m:.0%}' for m in moved)} of the updates")
+    print(f"  for information: timing coefficients after each round {[r.coefficients for r in rounds]}, "
+          f"ideal {list(NARROWBAND_COEFFICIENTS)}")
+    case.check(narrowband_check())
+    return case
+
+
+def narrowband_check():
+    """Run the timing pass over successive snapshots from zero and require no coefficient error to grow."""
+    omega = 2 * math.pi * NARROWBAND_TONE / 1024
+    images = highpass_response(math.pi / 2 - omega) + highpass_response(math.pi / 2 + omega)
+    converter = narrowband_converter()
+    taps = model.DIFFERENTIATOR[DIFF_TAPS]
+    coefficients = [0, 0, 0]
+    first = [abs(t) for t in NARROWBAND_COEFFICIENTS]
+    growth = 0
+    for snapshot in range(NARROWBAND_SNAPSHOTS):
+        raw = [int(v) for v in converter.samples(model.SNAPSHOT_SAMPLES, 4 * model.ROUND_REPEAT * snapshot)]
+        coefficients, _ = model.timing_pass(raw, [0, 0, 0, 0], coefficients, NARROWBAND_STEP, taps)
+        errors = [abs(c - t) for c, t in zip(coefficients, NARROWBAND_COEFFICIENTS)]
+        growth = max([growth] + [e - f for e, f in zip(errors, first)])
+    detail = (f"H(0.40 pi) + H(0.60 pi) = {images:.4f}, errors {', '.join(str(f) for f in first)} at the start and "
+              f"{', '.join(str(e) for e in errors)} after {NARROWBAND_SNAPSHOTS} snapshots, largest growth "
+              f"{growth} Q0.15 LSB, limit {NARROWBAND_GROWTH} Q0.15 LSB")
+    return checks.Result("narrowband timing coefficient errors", growth <= NARROWBAND_GROWTH, detail)
+
+
 CASE_BUILDERS = [
     ("workload", case_workload, "sustained traffic, RUN with every loop and three bins, two rounds"),
     ("back_to_back", case_back_to_back, "timing coefficients and spur weights updated on consecutive samples"),
@@ -1039,6 +1114,7 @@ CASE_BUILDERS = [
     ("core_reset", case_core_reset, "core resets in mid-round and mid-traffic"),
     ("reg_reset", case_reg_reset, "register-port resets and requests that meet the estimator"),
     ("limits", case_limits, "saturation in every loop, restarts in repeated rounds and cancelled rounds"),
+    ("narrowband", case_narrowband, "one tone near 0.1 pi whose c1 and c2 images lie in the filter's stopband"),
 ]
 
 

@@ -12,6 +12,11 @@ def every_enabled_bin(bins, bin_en):
     return [bool((bin_en >> b) & 1) for b in range(model.BINS)], 0
 
 
+def delayed_reference(d, i):
+    delay = len(model.HIGHPASS) // 2
+    return [modulation[(i - delay) % 4] * d[i - delay] for modulation in model.MODULATION]
+
+
 def build(builder):
     """Build a case on one register latency and without its own assertions."""
     saved = make_cases.LATENCIES
@@ -59,9 +64,14 @@ def dr5():
     return make_cases.dr5_checks(case)
 
 
+def narrowband():
+    # the modulated derivative delayed by the filter's group delay instead of filtered
+    return [patched(model, "filtered_reference", delayed_reference, make_cases.narrowband_check)]
+
+
 def run():
     failures = 0
-    for name, test in (("DR-1", dr1), ("DR-2", dr2), ("DR-3", dr3), ("DR-5", dr5)):
+    for name, test in (("DR-1", dr1), ("DR-2", dr2), ("DR-3", dr3), ("DR-5", dr5), ("narrowband", narrowband)):
         print(f"selftest {name}: feeding a failing input")
         results = test()
         for result in results:
