@@ -73,9 +73,9 @@ DR-13  high      A bin moved while running kept its weights,     A bin's weights
                  so resynthesis built a 3 LSB tone at the new    capture or apply latches an index
                  index that the converter never had.             other than theirs.
 DR-14  medium    A core reset while ``reg_req`` was still high   The port withdraws its request once  core_reset
-                 after ``reg_ack`` made the core side perform    the acknowledge returns and holds
-                 the finished write again, so ``RUN`` was set    ``reg_ack`` itself until ``reg_req``
-                 after the reset that should have cleared it.    falls.
+                 after ``reg_ack`` made the core side perform    the acknowledge returns, and holds
+                 the finished write again, so ``RUN`` was set    ``reg_ack`` on its own side until
+                 after the reset that should have cleared it.    ``reg_req`` falls.
 =====  ========  ==============================================  ===================================  =====================
 
 The budgets that the review recomputed and found to hold are derived in the specification: the

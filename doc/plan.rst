@@ -116,9 +116,12 @@ Differentiator
 The differentiator is antisymmetric. Its taps are the least-squares fit of 2Σ h_j sin(jω) to ω
 over 0 ≤ ω ≤ 0.8π, rounded to Q1.14. ``model/filters.py`` computes them and writes them into the
 RTL (``rtl/adccal_coefficients.vh``). DIFF_TAPS is the sizing parameter, accepted from 7 to 15.
-It sets five instances, four in the lanes and one in the timing estimator. The first synthesis
-counted cells at every accepted value (45,117 at 7, 48,474 at 11, 50,770 at 13 and 52,893 at 15),
-and 13 comes nearest the planned 50,000 cells, so the design is built at DIFF_TAPS = 13.
+It sets five instances, four in the lanes and one in the timing estimator. The first synthesis,
+with the delayed reference in the timing estimator, counted cells at every accepted value (45,117
+at 7, 47,259 at 9, 48,474 at 11, 50,770 at 13 and 52,893 at 15), and the design was first built
+at 13. The filtered reference (see Timing pass) added about 7,100 cells to the timing estimator,
+so the design is built at the planned DIFF_TAPS = 11, which synthesizes to 58,126 cells and leaves
+the most setup margin in the lanes.
 
 =========  =========================================================  ============  =========
 DIFF_TAPS  h_1 … h_H (Q1.14)                                          Σ|taps|       peak gain
@@ -268,7 +271,7 @@ at step shifts of 15 to 18, where most of their gradients round to zero. At 14 t
 c1 and c2 drift away from their ideal values by about 38 LSB a round.
 
 Only samples whose whole window lies inside the snapshot produce updates, which is
-i = H + 22 to 1023 - H (990 updates at DIFF_TAPS = 13). Every such sample updates all three
+i = H + 22 to 1023 - H (992 updates at DIFF_TAPS = 11). Every such sample updates all three
 coefficients, so each coefficient leaks on every update.
 
 x[i] uses the channel estimate formed from the coefficients after the updates of every sample up to
@@ -496,15 +499,16 @@ memory. SLVT cells are at most 35% of the cells.
 Sizes and margins
 -----------------
 
-The outline follows from the first synthesis at DIFF_TAPS = 13: 50,770 cells in 7,047 µm², plus
-macros of 2,478 µm² (two banks of 16.72 × 21.60 µm, two snapshots of 16.72 × 42.00 µm and the table
-of 8.36 × 42.00 µm). At 53% starting utilization that needs a core of 17,972 µm², which as a 5:1
-strip on the row and site grid is 299.70 × 59.94 µm (17,964 µm², 53.02%). The die adds a margin of
-about 1.1 µm on each side for the supply pins: 301.86 × 62.10 µm, 18,746 µm².
+The outline follows from the synthesis at DIFF_TAPS = 11 with the filtered reference: 58,126 cells
+in 7,982.5 µm², plus macros of 2,478 µm² (two banks of 16.72 × 21.60 µm, two snapshots of
+16.72 × 42.00 µm and the table of 8.36 × 42.00 µm). At 53% starting utilization that needs a core
+of 19,737 µm², which as a 5:1 strip on the row and site grid is 314.55 × 62.91 µm (19,788 µm²,
+52.86%). The die adds a margin of 1.08 µm on each side for the supply pins: 316.71 × 65.07 µm,
+20,608 µm².
 
-The 42 µm macros against the north edge leave a band of 17.9 µm of rows beneath them, enough for
-the estimator's logic to pass under them. The west edge takes 98 pins in 62.1 µm, which leaves
-about 0.63 µm, or thirteen M4 tracks, for each pin. The south edge carries 50 pins and the north
+The 42 µm macros against the north edge leave a band of 20.9 µm of rows beneath them, enough for
+the estimator's logic to pass under them. The west edge takes 98 pins in 65.1 µm, which leaves
+about 0.66 µm, or thirteen M4 tracks, for each pin. The south edge carries 50 pins and the north
 edge 65, far below those edges' capacity, so the sample pins of each lane stay over its own
 quarter.
 
@@ -522,10 +526,15 @@ sign-off command times the whole flat layout, and its levels check has no harden
 RTL freeze
 ----------
 
-The RTL is frozen at commit 22c0c16 (DIFF_TAPS = 13). From there on, a change to the RTL needs a
-reason from a report, a review or a failing test, and is recorded with it. The outline above, as
-the first whole sign-off run measured it, is the frozen outline: die 301.86 × 62.10 µm
-(18,746 µm²), core 299.70 × 59.94 µm (17,964 µm²) at 53.02% starting utilization.
+The RTL was first frozen at commit 22c0c16 (DIFF_TAPS = 13), with a die of 301.86 × 62.10 µm. From
+there on, a change to the RTL needs a reason from a report, a review or a failing test, and is
+recorded with it. A second review of the plan (DR-10 to DR-14 in the design review) changed the
+RTL at commits 78cac26 and 7e8b538: the filtered reference in the timing estimator, the apply ahead
+of a round after stopped writes, the clearing of a moved bin's weights, and the register port's
+early release of an acknowledged request. The filtered reference grew the design by 14%, so the
+outline was derived again at 53% starting utilization, and the RTL is frozen again at commit
+7e8b538 (DIFF_TAPS = 11). Its outline is the frozen outline: die 316.71 × 65.07 µm (20,608 µm²),
+core 314.55 × 62.91 µm (19,788 µm²) at 52.86% starting utilization.
 
 Memories
 --------
