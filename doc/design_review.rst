@@ -58,7 +58,7 @@ DR-10  high      The timing pass multiplied e by m_q·d that was  Each m_q·d pa
                  H(0.40π) + H(0.60π) = -0.0116, so the mean      snapshots no coefficient error
                  update pushed c1 and c2 away from their         grows, and the run compares the
                  targets (errors of 150 to 200 LSB grew to       result bit for bit.
-                 1,398 and 1,561 over 16 snapshots).
+                 5,991 and 3,627 over 16 snapshots).
 DR-11  medium    A table read while a spur pass reads the        Already specified: a table read      core_reset
                  single-port table would give the correlator     while BUSY never reaches the
                  a wrong entry or stall the port for 12 µs.      memory, returns zero and sets

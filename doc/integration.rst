@@ -49,7 +49,7 @@ Clocks
 ------
 
 ``core_clk`` is the converter's word clock at 1.0 GHz. The block's tree gives an insertion delay
-of 216 to 248 ps at SS, the memories being the latest, and 217 to 224 ps at the port registers;
+of 231 to 252 ps at SS, and 234 to 241 ps at the port registers;
 the timing models include it. ``reg_clk`` is asynchronous to ``core_clk`` and runs at 100 MHz. Both clocks
 must run while their resets are held.
 
@@ -64,7 +64,7 @@ Test
 ----
 
 Scan is full, with eight chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``core_clk``
-and chain 7 on ``reg_clk``. Chain lengths are 1,190 or 1,191 flip-flops for the core chains and 85 for
+and chain 7 on ``reg_clk``. Chain lengths are 1,278 flip-flops for each core chain and 85 for
 the register-port chain. Raise ``test_mode`` and ``scan_en`` to shift, with both clocks at 10 ns.
 The scan flip-flops have only an inverted output, so a chain may invert its data, as
 ``scripts/scan_chains.py`` reports for each chain. With ``test_mode`` low every ``scan_out`` is held low.

@@ -268,7 +268,7 @@ each other.
 A coefficient whose images all lie in the stopband is barely observable, because its reference is
 a few hundredths of d. On one tone of 1,800 LSB at 0.0996π, the errors of c1 and c2 do not grow
 at step shifts of 15 to 18, where most of their gradients round to zero. At 14 the rounding lets
-c1 and c2 drift away from their ideal values by about 38 LSB a round.
+c1 and c2 drift away from their ideal values by about 40 LSB a round.
 
 Only samples whose whole window lies inside the snapshot produce updates, which is
 i = H + 22 to 1023 - H (992 updates at DIFF_TAPS = 11). Every such sample updates all three
@@ -514,11 +514,12 @@ quarter.
 
 Every datapath port meets a register directly: an input arrives 400 ps after the clock at the
 input register, and an output leaves the output register with 450 ps of the period left to the
-down-converter. On the final layout at SS the inputs pass with 337 ps and the outputs with 294 ps
-of slack. The memories' clock-to-output is 240 ps with the 10% derate, and every path out of a
+down-converter. On the final layout at SS the sample inputs pass with 327 ps (``in_valid``, which
+selects every lane's input register, with 148 ps) and the outputs with 311 ps of slack in the flow's
+timing, and 336 ps for the outputs in the sign-off timing. The memories' clock-to-output is 240 ps with the 10% derate, and every path out of a
 macro has a register stage to itself (the tightest, the raw snapshot into the timing estimator's
-serialiser, passes with 124 ps). The update loops are one stage each, a three-operand add with
-the rounded leak and saturation, and pass with 94 ps at SS.
+serialiser). The update loops are one stage each, a three-operand add with the rounded leak and
+saturation, and pass with 81 ps at SS.
 
 The design is one flat level, so no timing across a hierarchy of hardened blocks applies: the
 sign-off command times the whole flat layout, and its levels check has no hardened block to judge.

@@ -399,7 +399,7 @@ def case_back_to_back():
     for number, record in enumerate(rounds, 1):
         raw, offsets, start_values, step = record.timing_inputs
         moved = timing_moves(raw, offsets, start_values, step, case.model.taps)
-        # c1 and c2 have a zero modulation value on every other sample, so they can move on half the updates
+        # Require most updates of one coefficient to move it, and a good share of every other's
         case.require(max(moved) >= 0.7 and min(moved) >= 0.35,
                      f"round {number}: c1, c2 and c3 change on {', '.join(f'{m:.0%}' for m in moved)} "
                      f"of the updates")
