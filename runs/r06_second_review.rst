@@ -55,5 +55,10 @@ until the line has filled. The ``rtl`` check proved 6,849
 of 9,031 registers' next states and left the rest to 64 random runs of 20,000 cycles with no
 difference.
 
-Not run for R11: the hand-off views (``make views``) and the flat timing across a hierarchy,
-which has no hardened block to judge.
+``make views`` then wrote the hand-off views from R11's layout (LEF, SS, TT and FF Liberty, each in
+a session of its own, netlist, SPEF and SDC) in 37 seconds. Not run: flat timing across a
+hierarchy, which has no hardened block to judge.
+
+R12 ran ``make signoff`` on a fresh clone of commit f55129d with an empty build folder and four
+threads. Every stage was rebuilt to GDS in the same figures, and it gave SIGNOFF PASS with the
+record check passing against R11's ``runs/signoff.csv``, in 43 minutes.

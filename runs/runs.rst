@@ -18,8 +18,9 @@ R06    22c0c16   sign-off, 13 taps           +29.2 ps          0     +8.4 ps  0 
 R07    22c0c16   sign-off, --record          +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   r05_thirteen_taps.rst
 R08    22c0c16   sign-off, clean checkout    +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   this table
 R09    7bbf7ca   detailed placement, 13      -25.4 ps          —     —        —         —    59,103  —       r06_second_review.rst
-R10    7e8b538   detailed placement, 11      +0.6 ps           0     +34.7 ps —         —    62,861  8,920   r06_second_review.rst
+R10    7e8b538   detailed placement, 11      +0.6 ps           0     +35 ps   —         —    62,861  8,920   r06_second_review.rst
 R11    7e8b538   sign-off, --record          +25.3 ps          0     +7.9 ps  0         0    62,374  9,073   r06_second_review.rst
+R12    7e8b538   sign-off, clean checkout    +25.3 ps          0     +7.9 ps  0         0    62,374  9,073   this table
 =====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -32,4 +33,7 @@ every own check passed, in 46 minutes.
 R09 placed the filtered-reference RTL at 13 taps, and R10 at 11 taps, both in an outline derived at
 53% starting utilization (R09's cell count is the synthesized one). R11 ran ``make signoff`` on
 commit f74ee40 with ``--record``: SIGNOFF PASS, with its figures written to ``runs/signoff.csv``
-and every own check passing.
+and every own check passing. R12 ran ``make signoff`` on a fresh clone of commit f55129d with an
+empty build folder and four threads: it rebuilt every stage to GDS in the same figures, gave SIGNOFF
+PASS with the record check passing against ``runs/signoff.csv`` (the lock check was not
+applicable outside the project's own checkout), and every own check passed, in 43 minutes.
