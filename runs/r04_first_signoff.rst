@@ -17,18 +17,18 @@ the macros placed against the north edge had their origins 0.018 µm off that gr
 now snaps each macro down to the M4 pitch (commit d1df585), and routing then converged to zero
 violations in nine iterations.
 
-==========================  =================  ======================================
-figure                      sign-off           flow's own report at 6_final
-==========================  =================  ======================================
-setup slack, func, SS       +26.8 ps           +21.7 ps
-hold slack                  +8.7 ps            +8.8 ps (FF)
-port skew core_clk SS/TT/FF 13.0 / 6.7 / 4.0 ps
-clock-pin slew at TT        24.6 ps (limit 60)
-IR drop VDD / VSS           1.33% / 1.09%
-power, workload at TT       40.2 mW
-router and DRC markers      0 / 0              0
-wire length                 267,767 µm
-==========================  =================  ======================================
+============================  ===================  ======================================
+figure                        sign-off             flow's own report at 6_final
+============================  ===================  ======================================
+setup slack, func, SS         +26.8 ps             +21.7 ps
+hold slack                    +8.7 ps              +8.8 ps (FF)
+core_clk port skew, SS/TT/FF  13.0 / 6.7 / 4.0 ps
+clock-pin slew at TT          24.6 ps (limit 60)
+IR drop VDD / VSS             1.33% / 1.09%
+power, workload at TT         40.2 mW
+router and DRC markers        0 / 0                0
+wire length                   267,767 µm
+============================  ===================  ======================================
 
 The run ended SIGNOFF FAIL with 25 checks passing. Three items failed:
 
