@@ -67,3 +67,8 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# Outline at 53% starting utilization, die 316.71 x 65.07 um
+[[goal]]
+figure = "die_area_um2"
+max = 20609
