@@ -27,6 +27,7 @@ def design_taps():
 
 DIFF_TAPS = design_taps()
 import checks
+import filters
 import signals
 from adccal_model import (APPLY, BIN_BASE, BIN_EN, C_BASE, CTRL, GAIN_BASE, GAIN_EN, INFO, OFFSET_BASE,
                           OFFSET_EN, ONCE, PERIOD, R_BASE, RESTARTS, RUN, STATUS, STEP, TABLE_BASE, TIMING_EN,
@@ -1280,14 +1281,40 @@ def compare(names):
         return 0
 
 
+def image_at_taps():
+    """Run the DR-1 image check at every accepted DIFF_TAPS, for the sizing rule."""
+    global DIFF_TAPS
+    design = DIFF_TAPS
+    meets = []
+    print(f"DR-1 image level at each accepted DIFF_TAPS (the design is built at {design})")
+    try:
+        for taps in filters.DIFF_TAPS_ACCEPTED:
+            DIFF_TAPS = taps
+            results = dr1_checks(case_dr1_fullscale())
+            print(f"DIFF_TAPS {taps}: " + "; ".join(f"{result.name} {result.detail}" for result in results))
+            if all(result.passed for result in results):
+                meets.append(taps)
+    finally:
+        DIFF_TAPS = design
+    if not meets:
+        print("no accepted DIFF_TAPS meets the image limit")
+        return 1
+    print(f"smallest DIFF_TAPS that meets the image limit: {meets[0]}")
+    return 0 if meets[0] == design else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--check", action="store_true", help="regenerate into a scratch folder and compare")
     parser.add_argument("--selftest", action="store_true", help="feed each design check a failing input")
     parser.add_argument("--events", action="store_true", help="print the model's sequencer events")
+    parser.add_argument("--image-at-taps", action="store_true",
+                        help="run the DR-1 image check at every accepted DIFF_TAPS")
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     arguments = parser.parse_args()
     try:
+        if arguments.image_at_taps:
+            return image_at_taps()
         if arguments.selftest:
             import selftest
             return selftest.run()
