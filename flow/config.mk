@@ -21,8 +21,10 @@ export CELL_VT = $(SYNTH_VT)
 export CORE_UTILIZATION = 53
 export CORE_UTILIZATION_TOLERANCE = 1.0
 export CORE_ASPECT = 5
-export CORE_WIDTH =
-export CORE_HEIGHT =
+# The outline frozen with the RTL: 53% starting utilization of the synthesized netlist
+# at DIFF_TAPS = 11 gave this core, and integration places against it.
+export CORE_WIDTH = 314.55
+export CORE_HEIGHT = 62.91
 export CORE_MARGIN = 1.08
 export REGION_WIDTHS = 15 110 19 156
 # The placer fences every region, and fenced lanes cost the update loops 60 to 200 ps
