@@ -39,7 +39,7 @@ synth: $(BUILD_DIR)/synth.v
 FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/strip.tcl flow/scan_swap.tcl \
                      flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pdn.tcl
 FLOORPLAN_SETTINGS := DESIGN_TOP DESIGN_MACROS CELL_VT CORE_UTILIZATION CORE_ASPECT CORE_WIDTH \
-                      CORE_HEIGHT CORE_MARGIN REGION_WIDTHS LANE_GUIDES LANE_REGION_TYPE LANE_PATTERNS MACRO_HALO MACRO_PIN_CHANNEL \
+                      CORE_HEIGHT CORE_MARGIN REGION_WIDTHS LANE_GUIDES LANE_REGION_TYPE LANE_PATTERNS PORT_REGION_CLOCK PORT_REGION_UTILIZATION MACRO_HALO MACRO_PIN_CHANNEL \
                       MACRO_BANK_UPPER MACRO_BANK_LOWER MACRO_RAW MACRO_CORRECTED MACRO_CORRECTED_OFFSET \
                       MACRO_TABLE TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V SIGNAL_LAYERS \
                       CLOCK_LAYERS PNR_DONT_USE PDN_M5_PITCH PDN_M6_PITCH PDN_M7_PITCH PDN_M8_PITCH \
@@ -109,12 +109,13 @@ ci-verify:
 	    --out build/signoff/ci
 	python3 model/make_cases.py --check
 	python3 model/make_cases.py --selftest
+	python3 model/make_cases.py --image-at-taps
 
 # Rewrite the cases from the model
 cases:
 	python3 model/make_cases.py
 
-# The small layout picture that the README shows, from the routed layout's picture
+# The routed layout's picture, kept in runs/
 runs/layout.png: $(BUILD_DIR)/final.png
 	convert $< -colors 64 $@
 

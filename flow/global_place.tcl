@@ -6,9 +6,63 @@ source flow/strip.tcl
 # Buffer the ports
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# Registers outside the register-port fence that drive logic inside it, found before
+# placement, which may buffer their outputs
+set held_names {}
+set fence [$block findRegion register_port]
+if {$fence ne "NULL"} {
+    set fenced {}
+    foreach group [$fence getGroups] {
+        foreach inst [$group getInsts] {
+            dict set fenced [$inst getName] 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || [dict exists $fenced [$inst getName]]} continue
+        set output [$inst findITerm QN]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        foreach load [[$output getNet] getITerms] {
+            if {[dict exists $fenced [[$load getInst] getName]]} {
+                lappend held_names [$inst getName]
+                break
+            }
+        }
+    }
+}
+
 # Place once to find where the flops lie
 global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY) \
     -random_seed $::env(PLACE_SEED)
+
+# Hold those registers at the centre of their own unit's other registers. Along such a
+# crossing the placer sees no preference, so it drags the register file's read data and
+# acknowledge west with the port, and stretches their one-cycle paths from the read mux
+# instead of the crossing, which is bounded to a full period and has half of it to spare.
+set held_location {}
+foreach unit [lsort -unique [lmap name $held_names {lindex [split $name .] 0}]] {
+    set xs {}
+    set ys {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $unit.* $name] || ![[$inst getMaster] isSequential] || $name in $held_names} continue
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    set count 0
+    foreach name $held_names {
+        if {[lindex [split $name .] 0] ne $unit} continue
+        set inst [$block findInst $name]
+        $inst setLocation {*}$centre
+        $inst setPlacementStatus LOCKED
+        dict set held_location $name $centre
+        incr count
+    }
+    puts [format "Fence: %d registers of %s feeding the register port held at %.1f %.1f um" \
+        $count $unit [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}]]
+}
 
 source flow/scan_stitch.tcl
 
@@ -22,6 +76,14 @@ foreach port {scan_en test_mode} {
 # Settle the chains and the scan output gates
 global_placement -incremental -timing_driven -virtual_cts -density $::env(PLACE_DENSITY) \
     -random_seed $::env(PLACE_SEED)
+
+# Put the held registers back where they were held, since the incremental placement
+# moves locked cells too, and leave them to the legalizer
+dict for {name location} $held_location {
+    set inst [$block findInst $name]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+}
 
 # Report and save
 source flow/reports.tcl

@@ -73,3 +73,51 @@ if {$::env(LANE_GUIDES) && [llength $lane_patterns]} {
         puts [format "Region lane%d: %.2f to %.2f um, %d instances" $lane $left $right $members]
     }
 }
+
+# Register-port fence
+#
+# The port's registers sit between the west pins and the register file's read data,
+# which lies 200 um east, next to the estimator state that its read mux gathers. The
+# one-period bound on that crossing outweighs the 5 ns budgets at the pins, so the
+# placer pulls the port east unless it is fenced into the register region. The fence
+# holds the registers of the port's clock with the logic that feeds them. The request's
+# synchroniser into core_clk stays free, beside the register file that it strobes.
+set port_clock $::env(PORT_REGION_CLOCK)
+if {$port_clock ne ""} {
+    set port_members {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+        foreach bterm [[$clock_pin getNet] getBTerms] {
+            if {[$bterm getName] eq $port_clock} {
+                dict set port_members [$inst getName] $inst
+            }
+        }
+    }
+    set port_members [dict merge $port_members [fan_in_cone $port_members]]
+
+    # Size the fence from the members' area, against the west edge and the full height
+    set port_area 0.0
+    dict for {name inst} $port_members {
+        set master [$inst getMaster]
+        set port_area [expr {$port_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    }
+    set port_height [expr {$core_top - $core_bottom}]
+    set port_width [expr {$port_area / ($port_height * $::env(PORT_REGION_UTILIZATION) / 100.0)}]
+    set port_right [expr {$core_left + ceil($port_width / $site_width) * $site_width}]
+    if {$port_right > $datapath_x} {
+        error "register-port fence of [format %.2f $port_width] um does not fit the register region"
+    }
+
+    set region [odb::dbRegion_create $block register_port]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($core_left * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+        [expr {round($port_right * $dbu)}] [expr {round($core_top * $dbu)}]
+    set group [odb::dbGroup_create $region register_port]
+    dict for {name inst} $port_members {
+        $group addInst $inst
+    }
+    puts [format "Region register_port: %.2f to %.2f um, %d instances, %.1f um2" \
+        $core_left $port_right [dict size $port_members] $port_area]
+}
