@@ -151,7 +151,7 @@ check-floorplan:
 check-floorplan-fails: $(BUILD_DIR)/3_1_global.odb
 	tclsh scripts/break_layout.tcl $(BUILD_DIR)/3_1_global.def $(BUILD_DIR)/broken.def
 	@if tclsh scripts/check_floorplan.tcl $(BUILD_DIR)/broken.def $(BUILD_DIR)/synth.v; then \
-	    echo "FAIL: the floorplan check passed a layout with a rotated macro and a moved pin"; exit 1; \
+	    echo "FAIL: the floorplan check passed a layout with a rotated macro, a moved pin and a register-port register out of its region"; exit 1; \
 	else \
 	    echo "PASS: the floorplan check rejected the broken layout"; \
 	fi

@@ -1,7 +1,8 @@
 #!/usr/bin/env tclsh
 # Broken layout for the floorplan check
 
-# Turn the raw snapshot by 90 degrees and move out_data[0] to the south edge
+# Turn the raw snapshot by 90 degrees, move out_data[0] to the south edge and a
+# register-port register into the estimator region
 lassign $argv source target
 set file [open $source]
 set text [read $file]
@@ -19,7 +20,13 @@ if {![regsub {PLACED \( (-?\d+) -?\d+ \) \S+} $pin {PLACED ( \1 0 ) N} moved]} {
 }
 set text [string replace $text $start $end $moved]
 
+set count [regsub {(- u_port\.reg_rdata\\\[0\\\]\S* \S+ \+ PLACED \( )-?\d+} $text {\1250000} text]
+if {$count != 1} {
+    error "u_port.reg_rdata\[0\] not found in $source"
+}
+
 set file [open $target w]
 puts -nonewline $file $text
 close $file
-puts "Wrote $target: u_snap.u_raw.u_mem turned to R270 (E), out_data\[0\] moved to the south edge"
+puts "Wrote $target: u_snap.u_raw.u_mem turned to R270 (E), out_data\[0\] moved to the south edge,\
+    u_port.reg_rdata\[0\] moved to x = 250 um"

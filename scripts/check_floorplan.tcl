@@ -575,6 +575,128 @@ if {$unchained} {
     pass "every scan flop is in one of $chains chains"
 }
 
+# Port registers, traced from each sample and register-port pin through at most four
+# gates, with their distance from the pin
+step "port registers"
+proc is_register {master} {
+    return [regexp {^(SDF|DFF)} $master]
+}
+set output_pins {Y CON SN QN Q GCLK}
+
+proc input_registers {pin} {
+    set found {}
+    set nets [list [net_of PIN $pin]]
+    set seen {}
+    for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            foreach connection [dict get $::net_pins $net] {
+                lassign $connection inst inst_pin
+                if {$inst eq "PIN"} continue
+                set master [master_of $inst]
+                if {[is_register $master]} {
+                    if {$inst_pin eq "D"} {
+                        dict set found $inst 1
+                    }
+                    continue
+                }
+                foreach output $::output_pins {
+                    lappend next [net_of $inst $output]
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict keys $found]
+}
+
+proc output_registers {pin} {
+    set found {}
+    set nets [list [net_of PIN $pin]]
+    set seen {}
+    for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            set driver [driver_of $net]
+            if {$driver eq ""} continue
+            lassign $driver inst inst_pin
+            if {$inst eq "PIN"} continue
+            set master [master_of $inst]
+            if {[is_register $master]} {
+                dict set found $inst 1
+                continue
+            }
+            foreach key [dict keys $::pin_net "$inst/*"] {
+                set input [lindex [split $key /] end]
+                if {$input ni $::output_pins} {
+                    lappend next [dict get $::pin_net $key]
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict keys $found]
+}
+
+# The register region's east edge, by the plan's widths
+set register_x1 [expr {$core_x0 + [lindex $plan 0] * $scale}]
+set report_file [expr {[info exists ::env(PORT_REPORT)] ? $::env(PORT_REPORT) : "[file rootname $def_file]_port_registers.txt"}]
+set report [open $report_file w]
+puts $report [format "%-16s %-48s %10s %10s %10s" pin register x_um y_um distance_um]
+set groups {
+    {register-port reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
+    {sample in_valid in_data* out_valid out_data*}
+}
+set outside 0
+foreach group $groups {
+    set title [lindex $group 0]
+    set count 0
+    set farthest 0.0
+    set farthest_name ""
+    foreach name [lsort -dictionary [dict keys $pins]] {
+        set wanted 0
+        foreach pattern [lrange $group 1 end] {
+            if {[string match $pattern $name]} {
+                set wanted 1
+            }
+        }
+        if {!$wanted} continue
+        lassign [dict get $pins $name] layer pin_x pin_y
+        set registers [expr {$name in $inputs ? [input_registers $name] : [output_registers $name]}]
+        if {![llength $registers]} {
+            fail "pin $name reaches no register within four gates"
+            continue
+        }
+        foreach register $registers {
+            lassign [dict get $components $register] master x y
+            set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+            puts $report [format "%-16s %-48s %10.2f %10.2f %10.2f" $name [string map {\\ {}} $register] \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $distance]
+            incr count
+            if {$distance > $farthest} {
+                set farthest $distance
+                set farthest_name "$register from $name"
+            }
+            set right [expr {$x + round([lindex [dict get $sizes $master] 0] * $dbu)}]
+            if {$title eq "register-port" && $right > $register_x1} {
+                fail [format "register-port register %s lies %.2f um from %s, outside the register region (east edge %.2f um)" \
+                    [string map {\\ {}} $register] $distance $name [expr {$register_x1 / double($dbu)}]]
+                incr outside
+            }
+        }
+    }
+    puts [format "  %s: %d registers, farthest %.2f um (%s)" $title $count $farthest [string map {\\ {}} $farthest_name]]
+}
+close $report
+puts "  distances of every port register: $report_file"
+if {!$outside} {
+    pass [format "every register-port register within the register region (east edge %.2f um)" [expr {$register_x1 / double($dbu)}]]
+}
+
 puts ""
 if {$failures} {
     puts "Floorplan check: $failures misses in $checks checks"

@@ -26,7 +26,7 @@ SLVT_LIMIT := 35
 START_UTILIZATION := 53
 START_UTILIZATION_TOLERANCE := 1.0
 
-OWN_CHECKS := scan-shift reset-x vt-share start-utilization port-clock-skew update-loop-slack
+OWN_CHECKS := scan-shift reset-x vt-share start-utilization port-clock-skew update-loop-slack floorplan
 .PHONY: own-checks own-checks-fails $(OWN_CHECKS) reset-x-rtl reset-x-netlist check-models
 
 own-checks:
@@ -159,4 +159,11 @@ own-checks-fails: $(MODEL_LIST)
 	$(call expect_failure,start-utilization,a core with its north edge moved down,OWN_DEF=$(FAULT_DIR)/core_edge.def,FAIL: starting utilization,core_edge)
 	$(call expect_failure,port-clock-skew,a late clock on an input register,OWN_LAYOUT=$(FAULT_DIR)/skew.odb,FAIL: a core_clk port register,skew)
 	$(call expect_failure,update-loop-slack,a $(SHORT_PERIOD) ps core clock,OWN_SDC=$(FAULT_DIR)/short_period.sdc,FAIL: update-loop setup slack,short_period)
+	tclsh scripts/break_layout.tcl $(OWN_DEF) $(FAULT_DIR)/broken.def
+	$(call expect_failure,floorplan,a layout with a register-port register in the estimator region,OWN_DEF=$(FAULT_DIR)/broken.def,FAIL: register-port register,floorplan)
 	@echo "PASS: every own check failed on its faulty input"
+
+# Floorplan, pins, scan chains and port registers of the final layout
+floorplan:
+	@mkdir -p $(OWN_DIR)
+	PORT_REPORT=$(OWN_DIR)/port_registers.txt tclsh scripts/check_floorplan.tcl $(OWN_DEF) $(OWN_SYNTH)
