@@ -312,6 +312,15 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/route_image.tcl
 
 final-image: $(BUILD_DIR)/final.png
 
+# The floorplan picture that the README shows: macros, regions, fences and pins with the
+# placed cells, registers in their unit's colour, and no wiring
+$(BUILD_DIR)/floorplan.png: $(BUILD_DIR)/6_final.odb flow/floorplan_image.py
+	python3 flow/floorplan_image.py --def $(BUILD_DIR)/6_final.def \
+	    --lef $(filter-out %asap7_tech_1x_201209.lef,$(GDS_LEFS)) --regions $(REGION_WIDTHS) --out $@
+
+runs/floorplan.png: $(BUILD_DIR)/floorplan.png
+	convert $< -colors 64 $@
+
 # Hand-off views: abstract, netlist, parasitics and constraints, and a timing model for
 # each corner, each in a session of its own
 VIEW_DIR := $(BUILD_DIR)/views
