@@ -37,3 +37,6 @@ and every own check passing. R12 ran ``make signoff`` on a fresh clone of commit
 empty build folder and four threads: it rebuilt every stage to GDS in the same figures, gave SIGNOFF
 PASS with the record check passing against ``runs/signoff.csv`` (the lock check was not
 applicable outside the project's own checkout), and every own check passed, in 43 minutes.
+
+The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
+synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
