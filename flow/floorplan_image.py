@@ -102,24 +102,24 @@ for left, right in zip(edges, edges[1:]):
 for x0, y0, x1, y1 in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section("REGIONS")):
     top.shapes(layer_fence).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
 
-# Mark the pins, drawn out from the edge so that each row shows
+# Mark the pins outside the die, so that each row shows apart from the cells
 pins = 0
+half = 150
+reach = 3000
 for statement in section("PINS").split(";"):
     match = re.search(r"- (\S+) \+ NET", statement)
     place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
     if not match or not place or match.group(1) in ("VDD", "VSS"):
         continue
     x, y = int(place.group(1)), int(place.group(2))
-    half = 200
-    reach = 2500
     if x <= die[0] + dbu:
-        box = db.Box(x, y - half, x + reach, y + half)
+        box = db.Box(die[0] - reach, y - half, die[0], y + half)
     elif x >= die[2] - dbu:
-        box = db.Box(x - reach, y - half, x, y + half)
+        box = db.Box(die[2], y - half, die[2] + reach, y + half)
     elif y <= die[1] + dbu:
-        box = db.Box(x - half, y, x + half, y + reach)
+        box = db.Box(x - half, die[1] - reach, x + half, die[1])
     else:
-        box = db.Box(x - half, y - reach, x + half, y)
+        box = db.Box(x - half, die[3], x + half, die[3] + reach)
     top.shapes(layer_pin).insert(box)
     pins += 1
 
@@ -156,7 +156,8 @@ show(layer_region, 0xffffff, 0xffffff)
 show(layer_pin, 0xffffff, 0xffffff)
 
 view.max_hier()
-view.zoom_box(db.DBox(die[0] / dbu - 2, die[1] / dbu - 2, die[2] / dbu + 2, die[3] / dbu + 2))
-height = round(args.width * (die[3] - die[1] + 4 * dbu) / (die[2] - die[0] + 4 * dbu))
+margin = 4
+view.zoom_box(db.DBox(die[0] / dbu - margin, die[1] / dbu - margin, die[2] / dbu + margin, die[3] / dbu + margin))
+height = round(args.width * (die[3] - die[1] + 2 * margin * dbu) / (die[2] - die[0] + 2 * margin * dbu))
 view.save_image(args.out, args.width, height)
 print(f"Wrote {args.out} ({args.width} x {height})")

@@ -108,6 +108,8 @@ set net_pins {}
 set pin_net {}
 foreach statement [split [section $text NETS] ";"] {
     if {![regexp {^\s*-\s+(\S+)(.*)$} $statement -> net rest]} continue
+    # Connections come before the first property, ahead of any routed wiring
+    set rest [lindex [split $rest +] 0]
     foreach {-> first second} [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $rest] {
         dict lappend net_pins $net [list $first $second]
         if {$first eq "PIN"} {
@@ -431,6 +433,28 @@ proc reaches_scan_out {net} {
     return 0
 }
 
+# True where a net drives the named output port, through buffers that placement and hold
+# repair add
+proc reaches_pin {net name} {
+    for {set depth 0} {$depth < 32 && $net ne ""} {incr depth} {
+        set buffer ""
+        foreach connection [dict get $::net_pins $net] {
+            lassign $connection inst pin
+            if {$inst eq "PIN" && $pin eq $name} {
+                return 1
+            }
+            if {$inst ne "PIN" && $pin eq "A" && [is_buffer [master_of $inst]]} {
+                set buffer $inst
+            }
+        }
+        if {$buffer eq ""} {
+            return 0
+        }
+        set net [net_of $buffer Y]
+    }
+    return 0
+}
+
 # Where a scan signal goes next: flop SI pins and scan output gates, through buffers and
 # inverters, each with the number of inverters on the way
 proc scan_loads {net} {
@@ -557,7 +581,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set other [net_of $gate [expr {$pin eq "A" ? "B" : "A"}]]
     if {![string match AND2* $gate_master] || [root_port $other] ne "test_mode"} {
         fail "chain $chain ends in $gate ($gate_master), not in an AND with test_mode"
-    } elseif {[lsearch -exact [dict get $net_pins $output] [list PIN "scan_out\[$chain\]"]] < 0} {
+    } elseif {![reaches_pin $output "scan_out\[$chain\]"]} {
         fail "chain $chain does not reach scan_out\[$chain\]"
     }
     if {[dict keys $clocks] ne [list $wanted]} {
@@ -583,13 +607,15 @@ proc is_register {master} {
 }
 set output_pins {Y CON SN QN Q GCLK}
 
+# Buffers and inverters, which placement and hold repair add, do not count as gates
 proc input_registers {pin} {
     set found {}
-    set nets [list [net_of PIN $pin]]
+    set nets [list [list [net_of PIN $pin] 0]]
     set seen {}
-    for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
+    while {[llength $nets]} {
         set next {}
-        foreach net $nets {
+        foreach entry $nets {
+            lassign $entry net gates
             if {$net eq "" || [dict exists $seen $net]} continue
             dict set seen $net 1
             foreach connection [dict get $::net_pins $net] {
@@ -602,8 +628,10 @@ proc input_registers {pin} {
                     }
                     continue
                 }
+                set through [expr {[is_buffer $master] || [is_inverter $master] ? $gates : $gates + 1}]
+                if {$through > 4} continue
                 foreach output $::output_pins {
-                    lappend next [net_of $inst $output]
+                    lappend next [list [net_of $inst $output] $through]
                 }
             }
         }
@@ -614,11 +642,12 @@ proc input_registers {pin} {
 
 proc output_registers {pin} {
     set found {}
-    set nets [list [net_of PIN $pin]]
+    set nets [list [list [net_of PIN $pin] 0]]
     set seen {}
-    for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
+    while {[llength $nets]} {
         set next {}
-        foreach net $nets {
+        foreach entry $nets {
+            lassign $entry net gates
             if {$net eq "" || [dict exists $seen $net]} continue
             dict set seen $net 1
             set driver [driver_of $net]
@@ -630,10 +659,12 @@ proc output_registers {pin} {
                 dict set found $inst 1
                 continue
             }
+            set through [expr {[is_buffer $master] || [is_inverter $master] ? $gates : $gates + 1}]
+            if {$through > 4} continue
             foreach key [dict keys $::pin_net "$inst/*"] {
                 set input [lindex [split $key /] end]
                 if {$input ni $::output_pins} {
-                    lappend next [dict get $::pin_net $key]
+                    lappend next [list [dict get $::pin_net $key] $through]
                 }
             }
         }
