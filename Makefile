@@ -197,8 +197,8 @@ sizing-one:
 .PHONY: sizing sizing-one
 
 # Stages behind placement: clock trees, global and detailed routing, the ECO round,
-# fill and the final files, the GDS, the hand-off views and the sign-off run
-.PHONY: cts grt route eco finish gds views final-image signoff signoff-quick
+# fill and the final files, the GDS, the hand-off set and the sign-off run
+.PHONY: cts grt route eco finish gds views handoff final-image signoff signoff-quick
 
 CTS_SCRIPTS := flow/corners.tcl flow/strip.tcl flow/reports.tcl flow/stage_reports.tcl flow/cts.tcl
 CTS_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS MACRO_HALO PORT_BUFFER \
@@ -311,22 +311,76 @@ $(BUILD_DIR)/final.png: $(BUILD_DIR)/6_final.odb flow/route_image.tcl
 
 final-image: $(BUILD_DIR)/final.png
 
-# Hand-off views: abstract, netlist, parasitics and constraints, and a timing model for
-# each corner, each in a session of its own
+# Parasitics of the final layout, as the sign-off timing extracts them. The layout tool's own
+# extractor gives some nets a tenth more wire capacitance than the sign-off's, so OpenROAD's
+# extractor writes the hand-off SPEF.
 VIEW_DIR := $(BUILD_DIR)/views
-VIEW_CORNERS := SS TT FF
+VIEW_SPEF := $(VIEW_DIR)/$(DESIGN_TOP).spef
 
-views: $(BUILD_DIR)/6_final.odb flow/views.tcl
+$(VIEW_SPEF): $(BUILD_DIR)/6_final.odb flow/extract.tcl
 	@mkdir -p $(VIEW_DIR)
-	sed -e '/set_driving_cell/d' $(FLOW_SDC) > $(VIEW_DIR)/$(DESIGN_TOP)_view.sdc
-	@for corner in $(VIEW_CORNERS); do \
-	    echo "Views at $$corner"; \
-	    FLOW_CORNERS=$$corner VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) CLOCK_TREE_BUILT=1 \
-	    FLOW_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_view.sdc STAGE_INPUT=$(BUILD_DIR)/6_final.odb \
-	    $(PNR_RUN) -log $(VIEW_DIR)/views_$$corner.log flow/views.tcl > /dev/null 2>&1 \
-	        || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
-	done
+	@echo "Parasitics of the final layout"
+	EXTRACT_DEF=$(BUILD_DIR)/6_final.def EXTRACT_SPEF=$@.new \
+	$(EXTRACT_RUN) flow/extract.tcl > $(VIEW_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/extract.log; exit 1; }
+	mv $@.new $@
+	grep -E "RCX-0045" $(VIEW_DIR)/extract.log
+
+# Hand-off views: abstract, netlist and constraints, and a timing model for each mode and
+# corner, each in a session of its own. The models come from constraints without driving
+# cells, which would otherwise count into every arc from the clock ports.
+VIEW_MODES := func shift
+VIEW_SDC_func := $(FLOW_SDC)
+VIEW_SDC_shift := $(SHIFT_SDC)
+VIEW_CORNERS_func := SS TT FF
+VIEW_CORNERS_shift := SS FF
+view_name = $(DESIGN_TOP)_$(if $(filter func,$(1)),,$(1)_)$(2)
+
+define view_session
+	@echo "Timing model of $(1) mode at $(2)"
+	@FLOW_CORNERS=$(2) VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(VIEW_SPEF) \
+	VIEW_ABSTRACT=$(3) CLOCK_TREE_BUILT=1 FLOW_SDC=$(VIEW_DIR)/$(DESIGN_TOP)_view_$(1).sdc \
+	STAGE_INPUT=$(BUILD_DIR)/6_final.odb \
+	$(PNR_RUN) -log $(VIEW_DIR)/views_$(1)_$(2).log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/views_$(1)_$(2).log; exit 1; }
+	@grep -E "unannotated drivers" $(VIEW_DIR)/views_$(1)_$(2).log
+
+endef
+
+# The port delays count from the register nearest the mean clock arrival, which differs
+# from corner to corner, so the constraints are written for each corner that sign-off times.
+VIEW_SDC_CORNERS := SS TT FF
+
+define view_constraints
+	@echo "Constraints of $(1) mode at $(2)"
+	@FLOW_CORNERS=$(2) VIEW_MODE=$(1) VIEW_DIR=$(VIEW_DIR) VIEW_SPEF=$(VIEW_SPEF) CLOCK_TREE_BUILT=1 \
+	FLOW_SDC=/dev/null VIEW_SDC=$(VIEW_SDC_$(1)) STAGE_INPUT=$(BUILD_DIR)/6_final.odb \
+	$(PNR_RUN) -log $(VIEW_DIR)/view_sdc_$(1)_$(2).log flow/view_sdc.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(VIEW_DIR)/view_sdc_$(1)_$(2).log; exit 1; }
+
+endef
+
+views: $(BUILD_DIR)/6_final.odb $(VIEW_SPEF) flow/views.tcl flow/view_sdc.tcl
+	@mkdir -p $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.sdc $(VIEW_DIR)/view*.log $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v
+	$(foreach mode,$(VIEW_MODES),sed -e '/set_driving_cell/d' $(VIEW_SDC_$(mode)) > $(VIEW_DIR)/$(DESIGN_TOP)_view_$(mode).sdc;)
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS_$(mode)),$(call view_session,$(mode),$(corner),$(if $(filter func-SS,$(mode)-$(corner)),1,0))))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(call view_constraints,$(mode),$(corner))))
 	ls -l $(VIEW_DIR)
+
+# The hand-off set in one folder, and a manifest of what was delivered and from which commit
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).spef \
+                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).sdc) \
+                     $(foreach corner,$(VIEW_CORNERS_$(mode)),$(call view_name,$(mode),$(corner)).lib))
+
+handoff: views $(BUILD_DIR)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
+	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	python3 scripts/manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.txt
+	cat $(HANDOFF_DIR)/MANIFEST.txt
 
 # Sign-off: every stage from the netlist to the GDS, every check of the sign-off command,
 # then the project's own checks on the final layout. Both run before the verdict.
