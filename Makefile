@@ -198,7 +198,8 @@ sizing-one:
 
 # Stages behind placement: clock trees, global and detailed routing, the ECO round,
 # fill and the final files, the GDS, the hand-off set and the sign-off run
-.PHONY: cts grt route eco finish gds views handoff final-image signoff signoff-quick
+.PHONY: cts grt route eco finish gds views handoff check-timing-models check-timing-models-fails \
+        final-image signoff signoff-quick
 
 CTS_SCRIPTS := flow/corners.tcl flow/strip.tcl flow/reports.tcl flow/stage_reports.tcl flow/cts.tcl
 CTS_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS MACRO_HALO PORT_BUFFER \
@@ -368,8 +369,11 @@ views: $(BUILD_DIR)/6_final.odb $(VIEW_SPEF) flow/views.tcl flow/view_sdc.tcl
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(call view_constraints,$(mode),$(corner))))
 	ls -l $(VIEW_DIR)
 
-# The hand-off set in one folder, and a manifest of what was delivered and from which commit
+# The hand-off set in one folder, the timing models' check, and a manifest of what was
+# delivered and from which commit. The manifest is written whatever the check found, and
+# the target then fails with the check.
 HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_STATUS := $(BUILD_DIR)/handoff_status.txt
 HANDOFF_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).spef \
                  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).sdc) \
                      $(foreach corner,$(VIEW_CORNERS_$(mode)),$(call view_name,$(mode),$(corner)).lib))
@@ -379,8 +383,91 @@ handoff: views $(BUILD_DIR)/6_final.gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory check-timing-models; echo "check-timing-models $$?" > $(HANDOFF_STATUS)
+	cat $(MODEL_CHECK_DIR)/summary.txt $(MODEL_CHECK_DIR)/driven/summary.txt > $(HANDOFF_DIR)/timing_model_check.txt
 	python3 scripts/manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
+	@cat $(HANDOFF_STATUS); ! grep -qv ' 0$$' $(HANDOFF_STATUS)
+
+# Timing models against flat timing of the hand-off netlist and SPEF, port by port, in each
+# mode at SS and FF. The judged run reads the constraints that the models were written from,
+# without driving cells, so that each arc is compared from the port itself. A second run
+# with the committed constraints' port drivers is reported alone: a model's pin is one
+# lumped capacitance, so a driver sees no wire resistance behind it. MODEL_CHECK_BOUND is
+# in ps.
+MODEL_CHECK_VIEWS ?= $(HANDOFF_DIR)
+MODEL_CHECK_DIR ?= $(BUILD_DIR)/model_check
+MODEL_CHECK_CORNERS := SS FF
+MODEL_CHECK_BOUND := 5
+
+define port_timing
+	@PORT_SIDE=$(1) PORT_CORNER=$(3) PORT_SDC=$(5) PORT_REPORT=$(4)/$(1)_$(2)_$(3).txt \
+	PORT_NETLIST=$(if $(filter flat,$(1)),$(MODEL_CHECK_VIEWS)/$(DESIGN_TOP).v,$(MODEL_CHECK_DIR)/wrapper.v) \
+	PORT_SPEF=$(MODEL_CHECK_VIEWS)/$(DESIGN_TOP).spef PORT_LEF=$(MODEL_CHECK_VIEWS)/$(DESIGN_TOP).lef \
+	PORT_LIB=$(MODEL_CHECK_VIEWS)/$(call view_name,$(2),$(3)).lib \
+	$(PNR_RUN) -log $(4)/$(1)_$(2)_$(3).log scripts/port_timing.tcl > /dev/null 2>&1 \
+	    || { grep -E "^FAIL|ERROR" $(4)/$(1)_$(2)_$(3).log; echo "FAIL: the $(1) session of $(2) mode at $(3) ended early"; exit 1; }
+	@echo "$(1), $(2) mode at $(3), $(notdir $(5)): $$(grep -E '^(Parasitics|Ports):' $(4)/$(1)_$(2)_$(3).log | tr '\n' ' ')"
+
+endef
+
+model_check_sessions = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CHECK_CORNERS),$(foreach side,flat model,\
+    $(call port_timing,$(side),$(mode),$(corner),$(1),$(if $(2),$(VIEW_SDC_$(mode)),$(MODEL_CHECK_DIR)/view_$(mode).sdc)))))
+
+check-timing-models:
+	rm -rf $(MODEL_CHECK_DIR)
+	mkdir -p $(MODEL_CHECK_DIR)/driven
+	python3 scripts/model_wrapper.py $(MODEL_CHECK_VIEWS)/$(DESIGN_TOP).v $(MODEL_CHECK_DIR)/wrapper.v --top $(DESIGN_TOP)
+	$(foreach mode,$(VIEW_MODES),sed -e '/set_driving_cell/d' $(VIEW_SDC_$(mode)) > $(MODEL_CHECK_DIR)/view_$(mode).sdc;)
+	$(call model_check_sessions,$(MODEL_CHECK_DIR),)
+	$(call model_check_sessions,$(MODEL_CHECK_DIR)/driven,driven)
+	python3 scripts/compare_port_timing.py $(MODEL_CHECK_DIR)/driven --modes "$(VIEW_MODES)" \
+	    --corners "$(MODEL_CHECK_CORNERS)" --summary $(MODEL_CHECK_DIR)/driven/summary.txt \
+	    --title "with the constraints' port drivers, not judged"
+	python3 scripts/compare_port_timing.py $(MODEL_CHECK_DIR) --modes "$(VIEW_MODES)" --corners "$(MODEL_CHECK_CORNERS)" \
+	    --bound $(MODEL_CHECK_BOUND) --summary $(MODEL_CHECK_DIR)/summary.txt --title "from the ports, without drivers"
+
+# The check's own demonstration: the SS model with 50 ps more on the late clock-to-output
+# arc of out_valid, beside the other views unchanged. The reports of that run are then
+# spoilt one way at a time: a line that does not parse, a missing report, and a scan input
+# without its arcs in the model.
+MODEL_FAULT_DIR := $(BUILD_DIR)/model_check_fault
+
+define report_fault
+	@rm -rf $(MODEL_FAULT_DIR)/$(1)
+	@cp -r $(MODEL_FAULT_DIR)/run $(MODEL_FAULT_DIR)/$(1)
+	@cd $(MODEL_FAULT_DIR)/$(1) && $(2)
+	@if python3 scripts/compare_port_timing.py $(MODEL_FAULT_DIR)/$(1) --modes "$(VIEW_MODES)" --corners "$(MODEL_CHECK_CORNERS)" \
+	        --bound $(MODEL_CHECK_BOUND) --summary $(MODEL_FAULT_DIR)/$(1)/summary.txt > $(MODEL_FAULT_DIR)/$(1).log 2>&1; then \
+	    echo "FAIL: the model check passed $(4)"; exit 1; \
+	elif grep -q -F "$(3)" $(MODEL_FAULT_DIR)/$(1).log; then \
+	    grep -m1 -F "$(3)" $(MODEL_FAULT_DIR)/$(1).log; echo "PASS: the model check rejected $(4)"; \
+	else \
+	    tail -5 $(MODEL_FAULT_DIR)/$(1).log; echo "FAIL: the model check failed on $(4) without showing it"; exit 1; \
+	fi
+
+endef
+
+check-timing-models-fails:
+	rm -rf $(MODEL_FAULT_DIR)
+	mkdir -p $(MODEL_FAULT_DIR)/views
+	ln -s $(abspath $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))) $(MODEL_FAULT_DIR)/views/
+	rm $(MODEL_FAULT_DIR)/views/$(DESIGN_TOP)_SS.lib
+	python3 scripts/faulty_copies.py late-arc $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib \
+	    $(MODEL_FAULT_DIR)/views/$(DESIGN_TOP)_SS.lib --pin out_valid --delay 50
+	@if $(MAKE) --no-print-directory check-timing-models MODEL_CHECK_VIEWS=$(MODEL_FAULT_DIR)/views \
+	        MODEL_CHECK_DIR=$(MODEL_FAULT_DIR)/run > $(MODEL_FAULT_DIR)/check.log 2>&1; then \
+	    cat $(MODEL_FAULT_DIR)/check.log; echo "FAIL: the model check passed a model 50 ps late on out_valid"; exit 1; \
+	elif grep -q -E "^FAIL: func mode at SS: out_valid" $(MODEL_FAULT_DIR)/check.log; then \
+	    sed -n '/^func mode at SS/,/^$$/p' $(MODEL_FAULT_DIR)/run/summary.txt; \
+	    grep -E "^FAIL" $(MODEL_FAULT_DIR)/run/summary.txt; \
+	    echo "PASS: the model check rejected the late out_valid arc"; \
+	else \
+	    tail -20 $(MODEL_FAULT_DIR)/check.log; echo "FAIL: the model check failed without showing the late arc"; exit 1; \
+	fi
+	$(call report_fault,unparsed,echo "port in_valid input setup 1.0" >> model_shift_FF.txt,unparsed line,a report with a line it cannot read)
+	$(call report_fault,missing,rm flat_shift_FF.txt,flat_shift_FF.txt is missing,a missing report)
+	$(call report_fault,no_arc,sed -i -E 's/^port scan_in\[3\] input .*/port scan_in[3] input setup none hold none/' model_shift_FF.txt,scan_in[3] has a setup path in the block and no arc in the model,a scan input without arcs in the model)
 
 # Sign-off: every stage from the netlist to the GDS, every check of the sign-off command,
 # then the project's own checks on the final layout. Both run before the verdict.

@@ -39,14 +39,29 @@ def middle_flop(chain_report, chain):
     return members[len(members) // 2]
 
 
+def group_end(text, start):
+    """Index of the brace that closes the Liberty group opened at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    raise ValueError("unclosed group")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write a faulty copy of a netlist or layout")
-    parser.add_argument("fault", choices=["scan-enable", "scan-open", "unknown-valid", "slvt", "core-edge"])
+    parser = argparse.ArgumentParser(description="Write a faulty copy of a netlist, layout or timing model")
+    parser.add_argument("fault", choices=["scan-enable", "scan-open", "unknown-valid", "slvt", "core-edge", "late-arc"])
     parser.add_argument("source")
     parser.add_argument("copy")
     parser.add_argument("--chains", help="chain report of scripts/scan_chains.py")
     parser.add_argument("--chain", type=int, default=2)
     parser.add_argument("--models", default="rtl/models", help="folder of the memory models")
+    parser.add_argument("--pin", default="out_valid", help="output of the timing model to slow down")
+    parser.add_argument("--delay", type=float, default=50.0, help="delay to add, in the library's time unit")
     arguments = parser.parse_args()
 
     with open(arguments.source) as file:
@@ -106,6 +121,32 @@ def main():
         text = re.sub(r"^ROW\s+\S+\s+\S+\s+-?\d+\s+(-?\d+)[^\n]*\n",
                       lambda match: "" if int(match.group(1)) >= cut else match.group(0), text, flags=re.M)
         print(f"Fault: rows from y = {cut} up removed")
+
+    elif arguments.fault == "late-arc":
+        # Slow down the late clock-to-output arc of one pin. The early arc has an sdf_cond.
+        pin_start = text.index(f'pin("{arguments.pin}")')
+        pin_end = group_end(text, pin_start)
+        position = pin_start
+        while True:
+            position = text.find("timing()", position, pin_end)
+            if position < 0:
+                raise ValueError(f"no late clock-to-output arc on {arguments.pin}")
+            end = group_end(text, position)
+            arc = text[position:end]
+            if re.search(r"timing_type\s*:\s*rising_edge", arc) and "sdf_cond" not in arc:
+                break
+            position = end
+
+        def slower(match):
+            numbers = [f"{float(value) + arguments.delay:g}" for value in match.group(2).split(",")]
+            return f'{match.group(1)}{",".join(numbers)}"'
+
+        tables = re.compile(r'cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\([^;]*\);')
+        changed, count = tables.subn(lambda table: re.sub(r'(")([^"]*)"', slower, table.group(0)), arc)
+        if count != 2:
+            raise ValueError(f"expected a rise and a fall table on {arguments.pin}, found {count}")
+        text = text[:position] + changed + text[end:]
+        print(f"Fault: {arguments.delay:g} added to the late clock-to-output arc of {arguments.pin}")
 
     with open(arguments.copy, "w") as file:
         file.write(text)
