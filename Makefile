@@ -314,7 +314,8 @@ final-image: $(BUILD_DIR)/final.png
 
 # Parasitics of the final layout, as the sign-off timing extracts them. The layout tool's own
 # extractor gives some nets a tenth more wire capacitance than the sign-off's, so OpenROAD's
-# extractor writes the hand-off SPEF.
+# extractor writes the hand-off SPEF. Its date is blanked, so that the same layout gives the
+# same hash in the manifest.
 VIEW_DIR := $(BUILD_DIR)/views
 VIEW_SPEF := $(VIEW_DIR)/$(DESIGN_TOP).spef
 
@@ -324,8 +325,9 @@ $(VIEW_SPEF): $(BUILD_DIR)/6_final.odb flow/extract.tcl
 	EXTRACT_DEF=$(BUILD_DIR)/6_final.def EXTRACT_SPEF=$@.new \
 	$(EXTRACT_RUN) flow/extract.tcl > $(VIEW_DIR)/extract.log 2>&1 \
 	    || { tail -20 $(VIEW_DIR)/extract.log; exit 1; }
-	mv $@.new $@
 	grep -E "RCX-0045" $(VIEW_DIR)/extract.log
+	sed -e 's/^\*DATE .*/*DATE ""/' $@.new > $@
+	rm $@.new
 
 # Hand-off views: abstract, netlist and constraints, and a timing model for each mode and
 # corner, each in a session of its own. The models come from constraints without driving
