@@ -386,48 +386,63 @@ handoff: views $(BUILD_DIR)/6_final.gds
 	cp $(BUILD_DIR)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_TOP).gds
 	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
 	$(MAKE) --no-print-directory check-timing-models; echo "check-timing-models $$?" > $(HANDOFF_STATUS)
-	cat $(MODEL_CHECK_DIR)/summary.txt $(MODEL_CHECK_DIR)/driven/summary.txt > $(HANDOFF_DIR)/timing_model_check.txt
+	cp $(MODEL_CHECK_DIR)/summary.txt $(HANDOFF_DIR)/timing_model_check.txt
 	python3 scripts/manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_STATUS); ! grep -qv ' 0$$' $(HANDOFF_STATUS)
 
 # Timing models against flat timing of the hand-off netlist and SPEF, port by port, in each
-# mode at SS and FF. The judged run reads the constraints that the models were written from,
-# without driving cells, so that each arc is compared from the port itself. A second run
-# with the committed constraints' port drivers is reported alone: a model's pin is one
+# mode at SS and FF. The judged runs read the constraints that the models were written from,
+# without driving cells, once with ideal edges at the ports and once with the transition of
+# MODEL_CHECK_TRANSITION (ps), so that each arc is compared from the port itself. A third
+# run with the committed constraints' port drivers is reported alone: a model's pin is one
 # lumped capacitance, so a driver sees no wire resistance behind it. MODEL_CHECK_BOUND is
 # in ps.
 MODEL_CHECK_VIEWS ?= $(HANDOFF_DIR)
 MODEL_CHECK_DIR ?= $(BUILD_DIR)/model_check
 MODEL_CHECK_CORNERS := SS FF
 MODEL_CHECK_BOUND := 5
+MODEL_CHECK_TRANSITION := 50
 
 define port_timing
-	@PORT_SIDE=$(1) PORT_CORNER=$(3) PORT_SDC=$(5) PORT_REPORT=$(4)/$(1)_$(2)_$(3).txt \
+	@PORT_SIDE=$(1) PORT_CORNER=$(3) PORT_SDC=$(4)/constraints_$(2).sdc PORT_REPORT=$(4)/$(1)_$(2)_$(3).txt \
 	PORT_NETLIST=$(if $(filter flat,$(1)),$(MODEL_CHECK_VIEWS)/$(DESIGN_TOP).v,$(MODEL_CHECK_DIR)/wrapper.v) \
 	PORT_SPEF=$(MODEL_CHECK_VIEWS)/$(DESIGN_TOP).spef PORT_LEF=$(MODEL_CHECK_VIEWS)/$(DESIGN_TOP).lef \
 	PORT_LIB=$(MODEL_CHECK_VIEWS)/$(call view_name,$(2),$(3)).lib \
 	$(PNR_RUN) -log $(4)/$(1)_$(2)_$(3).log scripts/port_timing.tcl > /dev/null 2>&1 \
 	    || { grep -E "^FAIL|ERROR" $(4)/$(1)_$(2)_$(3).log; echo "FAIL: the $(1) session of $(2) mode at $(3) ended early"; exit 1; }
-	@echo "$(1), $(2) mode at $(3), $(notdir $(5)): $$(grep -E '^(Parasitics|Ports):' $(4)/$(1)_$(2)_$(3).log | tr '\n' ' ')"
+	@echo "$(1), $(2) mode at $(3), $(notdir $(4)): $$(grep -E '^(Parasitics|Ports):' $(4)/$(1)_$(2)_$(3).log | tr '\n' ' ')"
 
 endef
 
-model_check_sessions = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CHECK_CORNERS),$(foreach side,flat model,\
-    $(call port_timing,$(side),$(mode),$(corner),$(1),$(if $(2),$(VIEW_SDC_$(mode)),$(MODEL_CHECK_DIR)/view_$(mode).sdc)))))
+model_check_sessions = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(MODEL_CHECK_CORNERS),\
+    $(foreach side,flat model,$(call port_timing,$(side),$(mode),$(corner),$(1)))))
 
 check-timing-models:
 	rm -rf $(MODEL_CHECK_DIR)
-	mkdir -p $(MODEL_CHECK_DIR)/driven
+	mkdir -p $(MODEL_CHECK_DIR)/edges $(MODEL_CHECK_DIR)/slewed $(MODEL_CHECK_DIR)/driven
 	python3 scripts/model_wrapper.py $(MODEL_CHECK_VIEWS)/$(DESIGN_TOP).v $(MODEL_CHECK_DIR)/wrapper.v --top $(DESIGN_TOP)
-	$(foreach mode,$(VIEW_MODES),sed -e '/set_driving_cell/d' $(VIEW_SDC_$(mode)) > $(MODEL_CHECK_DIR)/view_$(mode).sdc;)
-	$(call model_check_sessions,$(MODEL_CHECK_DIR),)
-	$(call model_check_sessions,$(MODEL_CHECK_DIR)/driven,driven)
-	python3 scripts/compare_port_timing.py $(MODEL_CHECK_DIR)/driven --modes "$(VIEW_MODES)" \
-	    --corners "$(MODEL_CHECK_CORNERS)" --summary $(MODEL_CHECK_DIR)/driven/summary.txt \
-	    --title "with the constraints' port drivers, not judged"
-	python3 scripts/compare_port_timing.py $(MODEL_CHECK_DIR) --modes "$(VIEW_MODES)" --corners "$(MODEL_CHECK_CORNERS)" \
-	    --bound $(MODEL_CHECK_BOUND) --summary $(MODEL_CHECK_DIR)/summary.txt --title "from the ports, without drivers"
+	$(foreach mode,$(VIEW_MODES),sed -e '/set_driving_cell/d' $(VIEW_SDC_$(mode)) > $(MODEL_CHECK_DIR)/edges/constraints_$(mode).sdc;)
+	$(foreach mode,$(VIEW_MODES),{ cat $(MODEL_CHECK_DIR)/edges/constraints_$(mode).sdc; \
+	    echo "set_input_transition $(MODEL_CHECK_TRANSITION) [all_inputs]"; } > $(MODEL_CHECK_DIR)/slewed/constraints_$(mode).sdc;)
+	$(foreach mode,$(VIEW_MODES),cp $(VIEW_SDC_$(mode)) $(MODEL_CHECK_DIR)/driven/constraints_$(mode).sdc;)
+	$(call model_check_sessions,$(MODEL_CHECK_DIR)/edges)
+	$(call model_check_sessions,$(MODEL_CHECK_DIR)/slewed)
+	$(call model_check_sessions,$(MODEL_CHECK_DIR)/driven)
+	@status=0; \
+	python3 scripts/compare_port_timing.py $(MODEL_CHECK_DIR)/edges --modes "$(VIEW_MODES)" --corners "$(MODEL_CHECK_CORNERS)" \
+	    --bound $(MODEL_CHECK_BOUND) --summary $(MODEL_CHECK_DIR)/edges/summary.txt \
+	    --title "from the ports, ideal edges" || status=1; \
+	echo; \
+	python3 scripts/compare_port_timing.py $(MODEL_CHECK_DIR)/slewed --modes "$(VIEW_MODES)" --corners "$(MODEL_CHECK_CORNERS)" \
+	    --bound $(MODEL_CHECK_BOUND) --summary $(MODEL_CHECK_DIR)/slewed/summary.txt \
+	    --title "from the ports, $(MODEL_CHECK_TRANSITION) ps transitions" || status=1; \
+	echo; \
+	python3 scripts/compare_port_timing.py $(MODEL_CHECK_DIR)/driven --modes "$(VIEW_MODES)" --corners "$(MODEL_CHECK_CORNERS)" \
+	    --summary $(MODEL_CHECK_DIR)/driven/summary.txt --title "with the constraints' port drivers, not judged" || status=1; \
+	cat $(MODEL_CHECK_DIR)/edges/summary.txt $(MODEL_CHECK_DIR)/slewed/summary.txt $(MODEL_CHECK_DIR)/driven/summary.txt \
+	    > $(MODEL_CHECK_DIR)/summary.txt; \
+	exit $$status
 
 # The check's own demonstration: the SS model with 50 ps more on the late clock-to-output
 # arc of out_valid, beside the other views unchanged. The reports of that run are then
@@ -437,7 +452,7 @@ MODEL_FAULT_DIR := $(BUILD_DIR)/model_check_fault
 
 define report_fault
 	@rm -rf $(MODEL_FAULT_DIR)/$(1)
-	@cp -r $(MODEL_FAULT_DIR)/run $(MODEL_FAULT_DIR)/$(1)
+	@cp -r $(MODEL_FAULT_DIR)/run/edges $(MODEL_FAULT_DIR)/$(1)
 	@cd $(MODEL_FAULT_DIR)/$(1) && $(2)
 	@if python3 scripts/compare_port_timing.py $(MODEL_FAULT_DIR)/$(1) --modes "$(VIEW_MODES)" --corners "$(MODEL_CHECK_CORNERS)" \
 	        --bound $(MODEL_CHECK_BOUND) --summary $(MODEL_FAULT_DIR)/$(1)/summary.txt > $(MODEL_FAULT_DIR)/$(1).log 2>&1; then \
@@ -461,8 +476,8 @@ check-timing-models-fails:
 	        MODEL_CHECK_DIR=$(MODEL_FAULT_DIR)/run > $(MODEL_FAULT_DIR)/check.log 2>&1; then \
 	    cat $(MODEL_FAULT_DIR)/check.log; echo "FAIL: the model check passed a model 50 ps late on out_valid"; exit 1; \
 	elif grep -q -E "^FAIL: func mode at SS: out_valid" $(MODEL_FAULT_DIR)/check.log; then \
-	    sed -n '/^func mode at SS/,/^$$/p' $(MODEL_FAULT_DIR)/run/summary.txt; \
-	    grep -E "^FAIL" $(MODEL_FAULT_DIR)/run/summary.txt; \
+	    sed -n '/^func mode at SS/,/^$$/p' $(MODEL_FAULT_DIR)/run/edges/summary.txt; \
+	    grep -E "^FAIL" $(MODEL_FAULT_DIR)/run/edges/summary.txt; \
 	    echo "PASS: the model check rejected the late out_valid arc"; \
 	else \
 	    tail -20 $(MODEL_FAULT_DIR)/check.log; echo "FAIL: the model check failed without showing the late arc"; exit 1; \
