@@ -78,8 +78,9 @@ What the views leave out or estimate
   resistance is slower than it is in the flat block. With a ``BUFx4`` at each input, as the
   block's constraints assume, the models read up to 8.8 ps more hold slack and 11.2 ps less
   setup slack than flat timing on ``in_data`` at SS, and up to 6.8 ps and 9.4 ps on the
-  register-port inputs. Keep 9 ps of hold margin on those inputs at the top, or time them
-  flat with the netlist and SPEF.
+  register-port inputs. With a 50 ps transition at the pin and no driver, they read up to
+  4.9 ps more setup slack. Keep 9 ps of hold margin and 5 ps of setup margin on those inputs
+  at the top, or time them flat with the netlist and SPEF.
 - In functional mode the resets are bound from the pin to the first synchroniser stage by a
   1,000 ps maximum delay that ignores clock latency. A Liberty check counts from the clock
   pin, so the models give the reset pins 193 ps (SS) and 118 ps (FF) more slack than that
@@ -100,30 +101,51 @@ slack, which gives the difference in the setup and hold requirement of an input 
 late and early clock-to-output delay of an output. The port budgets count from the clock
 port's edge on both sides, because the wrapper has no inner register to refer to.
 
-The judged run uses the constraints that the models were written from, without driving
-cells, so each arc is compared from the port itself. A difference over 5 ps fails, as does
-a missing or unreadable report, a port with a path in the block and no arc in the model or
-the reverse, and a port that no mode times. The bound stays inside the 8 ps hold uncertainty
-of both clocks and is a tenth of the fault that ``make check-timing-models-fails`` plants
-(50 ps on the late clock-to-output arc of ``out_valid`` in the SS model, which the check
-sees as 52.8 ps). A second run with the constraints' port drivers is reported without a bound.
+Two runs are judged. Both use the constraints that the models were written from, without
+driving cells, so that each arc is compared from the port itself: one with ideal edges at
+the ports, and one with a 50 ps transition at every input, which reads the models' tables
+away from their first row. A difference over 5 ps fails, as does a missing or unreadable
+report, a port with a path in the block and no arc in the model or the reverse, and a port
+that no mode times. The bound stays inside the 8 ps hold uncertainty of both clocks and is
+a tenth of the fault that ``make check-timing-models-fails`` plants (50 ps on the late
+clock-to-output arc of ``out_valid`` in the SS model, which the check sees as 52.8 ps). A
+third run with the constraints' ``BUFx4`` port drivers is reported without a bound.
 
-The largest difference in each port group, model minus flat in ps, over both modes (a
-positive figure is optimism of the model). These come from ``make handoff`` on the final
+The tables give the largest difference in each port group as setup / hold, model minus
+flat in ps, over both modes. A positive figure is optimism of the model. The scan ports are
+timed in shift mode only, and the resets' figures are those of shift mode, because their
+functional-mode bound is not judged. The figures come from ``make handoff`` on the final
 layout of commit c68d014.
 
-============  ========  ========  ========  ========  =====================================
-group         SS setup  SS hold   FF setup  FF hold   with port drivers, SS setup and hold
-============  ========  ========  ========  ========  =====================================
-in_data       -0.01     0.00      -0.01     0.00      -11.17, +8.75 (``in_data[11]``)
-in_valid      0.00      0.00      0.00      0.00      -0.33, +0.38
-out_data      -0.33     -0.26     -0.25     -0.16     -0.68, +0.08
-out_valid     -0.30     -0.22     -0.22     -0.11     -0.64, +0.07
-reg inputs    +0.01     0.00      +0.01     0.00      -9.39, +6.78 (``reg_addr[1]``)
-reg outputs   +0.65     -0.58     +0.34     -0.38     -4.14, +3.52
-scan          -0.25     -0.56     -0.31     -0.42     -3.82, +2.93
-resets        0.00      0.00      0.00      0.00      -2.34, -2.14
-============  ========  ========  ========  ========  =====================================
+============  ==============  ==============  ==============  ==============
+group         edges, SS       edges, FF       50 ps, SS       50 ps, FF
+============  ==============  ==============  ==============  ==============
+in_data       -0.01 / +0.00   -0.01 / +0.00   +4.93 / -0.67   +4.94 / -0.34
+in_valid      +0.00 / +0.00   +0.00 / +0.00   +0.72 / -0.02   +0.71 / -0.01
+out_data      -0.33 / -0.26   -0.25 / -0.16   -0.29 / -0.29   -0.22 / -0.17
+out_valid     -0.30 / -0.22   -0.22 / -0.11   -0.25 / -0.24   -0.19 / -0.14
+reg inputs    +0.01 / +0.00   +0.01 / +0.00   +4.60 / +0.42   +4.73 / +0.27
+reg outputs   +0.65 / -0.58   +0.34 / -0.38   +1.07 / -1.11   +0.60 / -0.64
+scan          -0.25 / -0.56   -0.31 / -0.42   +2.44 / -0.91   +2.44 / -0.64
+resets        +0.00 / +0.00   +0.00 / +0.00   +2.16 / -0.27   +2.09 / -0.13
+============  ==============  ==============  ==============  ==============
 
-The scan ports are timed in shift mode only, and the resets' figures are those of shift
-mode. Their functional-mode bound is not judged, for the reason given above.
+With the constraints' port drivers, not judged:
+
+============  ==============  ==============
+group         SS              FF
+============  ==============  ==============
+in_data       -11.17 / +8.75  -6.21 / +5.77
+in_valid      -0.33 / +0.38   -0.47 / +0.29
+out_data      -0.68 / +0.08   -0.53 / +0.09
+out_valid     -0.64 / +0.07   -0.49 / +0.09
+reg inputs    -9.39 / +6.78   -4.57 / +3.40
+reg outputs   -4.14 / +3.52   -3.54 / +2.92
+scan          -3.82 / +2.93   -3.31 / +2.57
+resets        -2.34 / -2.14   -2.35 / +1.94
+============  ==============  ==============
+
+The largest judged difference, 4.94 ps on ``in_data[11]`` at FF with 50 ps transitions,
+lies just inside the bound. It comes from the same long input wires as the driven
+figures, and a floorplan that moves the port buffers further from their pins will fail the
+check there first.
