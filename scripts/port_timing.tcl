@@ -59,7 +59,14 @@ if {$side eq "flat"} {
         puts "FAIL: unread annotation report: $annotation"
         exit 1
     }
-    puts "Parasitics: $unannotated drivers without parasitics"
+    set nets [llength [get_nets *]]
+    puts "Parasitics: $unannotated of $nets nets' drivers without parasitics"
+
+    # Stop where more than one net in a hundred went without parasitics
+    if {$unannotated > $nets / 100} {
+        puts "FAIL: the SPEF does not cover the netlist"
+        exit 1
+    }
 } else {
     read_liberty $::env(PORT_LIB)
     read_lef $::env(PORT_LEF)
