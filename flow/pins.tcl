@@ -39,7 +39,9 @@ set_io_pin_constraint -pin_names $test_pins -region left:* -group -order
 set track_pitch 0.048
 set track_offset 0.012
 set clock_x [expr {$track_offset + round(($die_right / 2.0 - $track_offset) / $track_pitch) * $track_pitch}]
-place_pin -pin_name core_clk -layer $::env(PIN_LAYER_V) -location [list $clock_x 0] \
-    -pin_size {0.024 0.5}
+# The location is the pin's centre, so the pin starts half its length inside the edge.
+set clock_length 0.5
+place_pin -pin_name core_clk -layer $::env(PIN_LAYER_V) -location [list $clock_x [expr {$clock_length / 2}]] \
+    -pin_size [list 0.024 $clock_length]
 
 place_pins -hor_layers $::env(PIN_LAYER_H) -ver_layers $::env(PIN_LAYER_V) -min_distance 2 -min_distance_in_tracks
