@@ -322,6 +322,8 @@ $(BUILD_DIR)/floorplan.png: $(BUILD_DIR)/6_final.odb flow/floorplan_image.py
 runs/floorplan.png: $(BUILD_DIR)/floorplan.png
 	convert $< -colors 64 $@
 
+floorplan-image: runs/floorplan.png
+
 # Parasitics of the final layout, as the sign-off timing extracts them. The layout tool's own
 # extractor gives some nets a tenth more wire capacitance than the sign-off's, so OpenROAD's
 # extractor writes the hand-off SPEF. Its date is blanked, so that the same layout gives the
@@ -397,6 +399,7 @@ handoff: views $(BUILD_DIR)/6_final.gds
 	cp $(addprefix $(VIEW_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_DIR)/
 	$(MAKE) --no-print-directory check-timing-models; echo "check-timing-models $$?" > $(HANDOFF_STATUS)
 	cp $(MODEL_CHECK_DIR)/summary.txt $(HANDOFF_DIR)/timing_model_check.txt
+	python3 scripts/view_figures.py $(HANDOFF_DIR) > $(HANDOFF_DIR)/view_figures.rst; echo "view-figures $$?" >> $(HANDOFF_STATUS)
 	python3 scripts/manifest.py $(HANDOFF_DIR) --output $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_STATUS); ! grep -qv ' 0$$' $(HANDOFF_STATUS)
