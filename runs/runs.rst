@@ -21,6 +21,8 @@ R09    7bbf7ca   detailed placement, 13      -25.4 ps          —     —      
 R10    7e8b538   detailed placement, 11      +0.6 ps           0     +35 ps   —         —    62,861  8,920   r06_second_review.rst
 R11    7e8b538   sign-off, --record          +25.3 ps          0     +7.9 ps  0         0    62,374  9,073   r06_second_review.rst
 R12    7e8b538   sign-off, clean checkout    +25.3 ps          0     +7.9 ps  0         0    62,374  9,073   this table
+R13    7e8b538   sign-off, port fence        +31.4 ps          0     +8.8 ps  0         0    62,563  9,083   r08_port_fence.rst
+R14    7e8b538   sign-off, --record          +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r08_port_fence.rst
 =====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -37,6 +39,11 @@ and every own check passing. R12 ran ``make signoff`` on a fresh clone of commit
 empty build folder and four threads: it rebuilt every stage to GDS in the same figures, gave SIGNOFF
 PASS with the record check passing against ``runs/signoff.csv`` (the lock check was not
 applicable outside the project's own checkout), and every own check passed, in 43 minutes.
+
+R13 ran ``make signoff`` on commit fb37899, with the register port fenced into the register region
+and the outline held at the frozen core. R14 ran ``make signoff`` with ``--record`` on commit
+2843488, where ``core_clk``'s pin moved inside the outline: SIGNOFF PASS with the die-area goal met,
+its figures written to ``runs/signoff.csv``, and every own check passing.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
