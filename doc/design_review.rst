@@ -78,6 +78,48 @@ DR-14  medium    A core reset while ``reg_req`` was still high   The port withdr
                  after the reset that should have cleared it.    ``reg_req`` falls.
 =====  ========  ==============================================  ===================================  =====================
 
+A reading of the signed-off layout, its run records and its picture, before the outline joined
+the specification's limits, raised five further findings. No flow was run to find them. Each is
+settled by a check or a run named below.
+
+=====  ========  ==============================================  ===================================  =====================
+id     severity  failing case                                    fix                                  covered by
+=====  ========  ==============================================  ===================================  =====================
+DR-15  medium    The ``reg_rdata`` capture registers sat in the  The port's ``reg_clk`` registers     floorplan check (CI
+                 estimator region, 207 to 251 µm from their      are fenced against the west edge,    at global placement,
+                 pins, and the whole port 170 to 250 µm east.    and the register file's read data    own checks on the
+                 Along the crossing from the register file the   and acknowledge are held beside      final layout), run
+                 placer sees no preference, and fenced alone     the register file during global      R14
+                 the port dragged the read data west instead     placement. The crossings span the
+                 (-72 ps on the read path at placement).         strip within their one-period
+                                                                 bound. Every register-port
+                                                                 register now lies within 34 µm of
+                                                                 its pin (R14).
+DR-16  low       The routed picture in the README hid the        A floorplan picture without wiring   the floorplan
+                 macros, the regions and the pins.               (macros and fences outlined,         picture of run R14
+                                                                 regions framed, registers coloured
+                                                                 by unit, pins marked) heads the
+                                                                 README. The routed picture stays
+                                                                 in ``runs/``.
+DR-17  medium    The design has 58,126 cells against about       None to the design. 7 and 9 taps     the DR-1 image
+                 50,000, and 7 or 9 taps would come nearer.      miss the -70 dBc image limit at      check at each tap
+                                                                 0.78π (-60.9 and -68.4 dBc), so 11   count (CI)
+                                                                 is the smallest count that meets
+                                                                 it, and the planned size is the
+                                                                 measured one.
+DR-18  low       A mutant of a clock gate's test input           None possible at the ports. The      the run record
+                 survives.                                       surviving mutant holds the           of survivor 17 in
+                                                                 synthesizer gate's test pin at 1,    ``runs/``
+                                                                 which only clocks the idle
+                                                                 synthesizer. It stays listed as a
+                                                                 survivor.
+DR-19  low       Hold at FF was met by 7.9 ps, on a scan input   Kept above zero through the changes  runs R13 and R14
+                 in a lane.                                      above, without easing the hold
+                                                                 uncertainty: +8.4 ps in R14, on a
+                                                                 scan input of the timing
+                                                                 estimator.
+=====  ========  ==============================================  ===================================  =====================
+
 The budgets that the review recomputed and found to hold are derived in the specification: the
 macro area of 2,478 µm², the 300 × 60 µm core at 53%, the pin counts of 50 south, 65 north and
 98 west, port delays with over 300 ps of slack at SS, the memories' clock-to-output of 240 ps

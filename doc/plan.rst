@@ -119,9 +119,25 @@ RTL (``rtl/adccal_coefficients.vh``). DIFF_TAPS is the sizing parameter, accepte
 It sets five instances, four in the lanes and one in the timing estimator. The first synthesis,
 with the delayed reference in the timing estimator, counted cells at every accepted value (45,117
 at 7, 47,259 at 9, 48,474 at 11, 50,770 at 13 and 52,893 at 15), and the design was first built
-at 13. The filtered reference (see Timing pass) added about 7,100 cells to the timing estimator,
-so the design is built at the planned DIFF_TAPS = 11, which synthesizes to 58,126 cells and leaves
-the most setup margin in the lanes.
+at 13. The filtered reference (see Timing pass) added about 7,100 cells to the timing estimator.
+
+The tap count is the one nearest the planned size whose images stay within the -70 dBc limit up to
+the band edge. With the filtered reference, 7 or 9 taps would come nearer to about 50,000 cells,
+but neither meets the limit. The DR-1 check (a full-scale tone with the coefficients for the
+converter's skews, ``make_cases.py --image-at-taps``) gives these worst images:
+
+=========  ===============  ===============
+DIFF_TAPS  tone at 0.60π    tone at 0.78π
+=========  ===============  ===============
+7          -69.0 dBc        -60.9 dBc
+9          -91.2 dBc        -68.4 dBc
+11         -79.4 dBc        -76.3 dBc
+13         -84.2 dBc        -84.2 dBc
+15         -90.8 dBc        -88.7 dBc
+=========  ===============  ===============
+
+The design is therefore built at DIFF_TAPS = 11, the smallest count that meets the limit, and the
+planned size is the measured one, 58,126 synthesized cells.
 
 =========  =========================================================  ============  =========
 DIFF_TAPS  h_1 … h_H (Q1.14)                                          Σ|taps|       peak gain
@@ -479,14 +495,34 @@ From west to east the strip holds four regions:
 ============  =========  ===================================================================
 region        width      contents
 ============  =========  ===================================================================
-register      ~15 µm     west pins, register port, synchronisers, register file
+register      ~15 µm     west pins, the register port's ``reg_clk`` registers with their reset
+                         synchroniser, fenced against the west edge
 datapath      ~110 µm    lanes 0 to 3 in quarters of ~27.5 µm; lane k's input pins south and
                          output pins north over its own quarter
 bank column   ~19 µm     both waveform banks stacked against the north edge in R0, pins facing
                          the lanes
 estimator     ~156 µm    raw snapshot and timing estimator, corrected snapshot with correlator
-                         and level estimator, table and synthesizer at the east end
+                         and level estimator, register file and sequencer, table and
+                         synthesizer at the east end
 ============  =========  ===================================================================
+
+The macros, the pins and the register-port fence are the only placements that the flow fixes.
+The other regions guide the floorplan's arithmetic and its density reports, and the placer keeps
+each unit where its data flow puts it, so units spread across the region edges (fenced lanes cost
+the update loops 60 to 200 ps, run R02). On the signed-off layout (run R14) the lanes fill the
+datapath region, and the timing estimator's registers take both ends of the strip, west of the lanes
+and at the east end.
+
+The register file stays in the estimator region, beside the state that its read mux gathers (about
+630 bits of coefficients, levels and weights). Only the port's ``reg_clk`` registers and the logic
+that feeds them are fenced into a strip against the west edge, sized for 40% utilization (about
+1.9 µm wide). The request's synchroniser into ``core_clk`` stays free, beside the register file
+that it strobes. The crossings between the port and the register file therefore span the strip,
+within their one-period bound. During global placement the register file's read data and
+acknowledge registers, which feed the fence, are held at the centre of the register file, because
+along a crossing the placer sees no preference and would otherwise drag them west with the port
+and stretch their one-cycle read path. The floorplan check reports the distance of every port
+register from its pin and fails when a register-port register lies outside the register region.
 
 Each 42 µm macro stands against the north edge with its pin edge facing the logic that reads it,
 which leaves an 18 µm band of rows beneath it. No macro is rotated by 90 degrees, because its M4
@@ -514,12 +550,13 @@ quarter.
 
 Every datapath port meets a register directly: an input arrives 400 ps after the clock at the
 input register, and an output leaves the output register with 450 ps of the period left to the
-down-converter. On the final layout at SS the sample inputs pass with 327 ps (``in_valid``, which
-selects every lane's input register, with 148 ps) and the outputs with 311 ps of slack in the flow's
-timing, and 336 ps for the outputs in the sign-off timing. The memories' clock-to-output is 240 ps with the 10% derate, and every path out of a
-macro has a register stage to itself (the tightest, the raw snapshot into the timing estimator's
-serialiser). The update loops are one stage each, a three-operand add with the rounded leak and
-saturation, and pass with 81 ps at SS.
+down-converter. On the final layout at SS (run R14) the sample inputs pass with 347 ps
+(``in_valid``, which selects every lane's input register, with 135 ps) and the outputs with 309 ps
+of slack in the flow's timing, and 329 ps for the outputs in the sign-off timing. The memories'
+clock-to-output is 240 ps with the 10% derate, and every path out of a macro has a register stage
+to itself (the tightest, the raw snapshot into the timing estimator's serialiser). The update loops
+are one stage each, a three-operand add with the rounded leak and saturation, and pass with 64 ps
+at SS.
 
 The design is one flat level, so no timing across a hierarchy of hardened blocks applies: the
 sign-off command times the whole flat layout, and its levels check has no hardened block to judge.
