@@ -23,6 +23,8 @@ R11    7e8b538   sign-off, --record          +25.3 ps          0     +7.9 ps  0 
 R12    7e8b538   sign-off, clean checkout    +25.3 ps          0     +7.9 ps  0         0    62,374  9,073   this table
 R13    7e8b538   sign-off, port fence        +31.4 ps          0     +8.8 ps  0         0    62,563  9,083   r08_port_fence.rst
 R14    7e8b538   sign-off, --record          +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r08_port_fence.rst
+R15    7e8b538   sign-off, --release         +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r09_release.rst
+R16    7e8b538   sign-off, clean checkout    +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r09_release.rst
 =====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -44,6 +46,11 @@ R13 ran ``make signoff`` on commit fb37899, with the register port fenced into t
 and the outline held at the frozen core. R14 ran ``make signoff`` with ``--record`` on commit
 2843488, where ``core_clk``'s pin moved inside the outline: SIGNOFF PASS with the die-area goal met,
 its figures written to ``runs/signoff.csv``, and every own check passing.
+
+R15 ran the sign-off command's release bars on R14's layout, which is the layout of release 1.0
+(tag ``v1.0``, commit 10bcb11): SIGNOFF PASS with the record check passing. R16 ran ``make signoff``
+on a fresh clone of ``v1.0`` with an empty build folder and four threads: it rebuilt R14's final
+DEF byte for byte and gave SIGNOFF PASS with the record check passing, and every own check passed.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
