@@ -572,7 +572,10 @@ of a round after stopped writes, the clearing of a moved bin's weights, and the 
 early release of an acknowledged request. The filtered reference grew the design by 14%, so the
 outline was derived again at 53% starting utilization, and the RTL is frozen again at commit
 7e8b538 (DIFF_TAPS = 11). Its outline is the frozen outline: die 316.71 × 65.07 µm (20,608 µm²),
-core 314.55 × 62.91 µm (19,788 µm²) at 52.86% starting utilization.
+core 314.55 × 62.91 µm (19,788 µm²) at 52.86% starting utilization. The specification's limits
+carry it as a die area of at most 20,609 µm², and the flow sets the core to these dimensions
+(``CORE_WIDTH`` and ``CORE_HEIGHT``) rather than deriving it from each synthesis. Release 1.0
+(commit 10bcb11) is built from this RTL and outline.
 
 Memories
 --------
