@@ -195,7 +195,7 @@ sizing-one:
 	$(SYNTH_RUN) > $(SIZING_DIR)/$(SIZING_TAPS_ONE)/synth.log 2>&1 || { tail -20 $(SIZING_DIR)/$(SIZING_TAPS_ONE)/synth.log; exit 1; }
 	tclsh scripts/cell_counts.tcl $(SIZING_DIR)/$(SIZING_TAPS_ONE)/synth.v > $(SIZING_DIR)/$(SIZING_TAPS_ONE)/synth_cells.txt
 
-.PHONY: sizing sizing-one
+.PHONY: sizing sizing-one unit-table
 
 # Stages behind placement: clock trees, global and detailed routing, the ECO round,
 # fill and the final files, the GDS, the hand-off set and the sign-off run
@@ -520,3 +520,9 @@ signoff-quick: $(BUILD_DIR)/6_final.gds
 	    --out build/signoff/adccal-quick
 
 include scripts/checks.mk
+
+# Cells, flip-flops and area per unit of the synthesized netlist, and the RTL's largest operators
+unit-table: $(BUILD_DIR)/synth.v
+	python3 scripts/unit_cells.py $(BUILD_DIR)/synth.v $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	    --csv $(BUILD_DIR)/unit_cells.csv
+	python3 scripts/rtl_operators.py design.json --top 30
