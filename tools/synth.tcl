@@ -37,7 +37,7 @@ read_rtl -top $top -include $::env(RTL_DIR) {*}$parameters {*}$::env(RTL_FILES)
 # Read the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $stages
+synthesize -effort high -stages $stages
 report_results
 report_cell_usage > $::env(SYNTH_REPORT_DIR)/synth_usage.txt
 report_checks -path_count 5 > $::env(SYNTH_REPORT_DIR)/synth_checks.txt
