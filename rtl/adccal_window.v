@@ -14,114 +14,113 @@ module adccal_window #(
 );
 
   localparam HALF = (TAPS - 1) / 2;
+  localparam TRUNK = 4;
 
-  // Find the lowest source lane that a lane's window reaches in an older word
-  function integer first_source;
+  // Words are counted from the oldest (0) to the newest in transit (4), and a window
+  // tap of lane k at position p = k + tap - HALF + 8 lies in word p / 4, lane p % 4.
+  function integer reads;
     input integer lane;
-    input integer word_offset;
-    integer lowest;
+    input integer word;
+    input integer source;
+    integer position;
     begin
-      lowest = lane - 4 * word_offset - HALF;
-      if (lowest < 0) begin
-        lowest = 0;
+      position = 4 * word + source;
+      reads = (lane < 4) && (position >= lane - HALF + 8) && (position <= lane + HALF + 8);
+    end
+  endfunction
+
+  // Find the lowest lane whose window reads a sample, or the trunk if none does
+  function integer home;
+    input integer word;
+    input integer source;
+    integer lane;
+    begin
+      home = TRUNK;
+      for (lane = 3; lane >= 0; lane = lane - 1) begin
+        if (reads(lane, word, source)) begin
+          home = lane;
+        end
       end
-      first_source = lowest;
     end
   endfunction
 
-  // Find the word that holds a window tap, counted from two words older
-  function integer tap_word;
-    input integer lane;
-    input integer tap;
+  // A sample that no window reads stays in transit only while an older word is read
+  function integer carried;
+    input integer word;
+    input integer source;
+    integer older;
+    integer lane;
     begin
-      tap_word = (lane + tap - HALF + 8) / 4;
+      carried = 0;
+      for (older = 0; older < word; older = older + 1) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+          if (reads(lane, older, source)) begin
+            carried = 1;
+          end
+        end
+      end
     end
   endfunction
 
-  // Find the lane that holds a window tap
-  function integer tap_lane;
-    input integer lane;
-    input integer tap;
+  function integer slot;
+    input integer owner;
+    input integer word;
+    input integer source;
     begin
-      tap_lane = (lane + tap - HALF + 8) % 4;
+      slot = 16 * (20 * owner + 4 * word + source);
     end
   endfunction
 
+  // Every held sample, by owner (lanes 0 to 3, trunk 4), word and source lane
+  wire [16*100-1:0] held;
   wire [4*16*TAPS-1:0] windows;
 
-  genvar lane;
+  genvar owner;
+  genvar word;
+  genvar source;
   genvar tap;
 
+  // Hold each sample where a window reads it, loading from the sample's home one word
+  // newer. Copies of one sample hold the same value, so the window of every lane is
+  // unchanged, and a sample that no lane reads is carried once, in the trunk.
   generate
-    for (lane = 0; lane < 4; lane = lane + 1) begin : lane_copy
-      reg [63:0] stage5_word;
-      reg [63:0] stage6_word;
-      reg [63:0] stage7_word;
+    for (owner = 0; owner <= TRUNK; owner = owner + 1) begin : lane_copy
+      for (word = 0; word <= 4; word = word + 1) begin : held_word
+        for (source = 0; source < 4; source = source + 1) begin : held_sample
+          if (reads(owner, word, source) ||
+              (owner == TRUNK && home(word, source) == TRUNK && carried(word, source))) begin : sample
+            reg [15:0] value;
+            wire [15:0] newer;
 
-      // Register every lane's sample in transit, then wait two words
-      always @(posedge clk) begin
-        if (!rst_n) begin
-          stage5_word <= 64'd0;
-          stage6_word <= 64'd0;
-          stage7_word <= 64'd0;
-        end else begin
-          stage5_word <= front_word;
-          stage6_word <= stage5_word;
-          stage7_word <= stage6_word;
-        end
-      end
-
-      // Take the centre and newer taps from the stage registers
-      for (tap = 0; tap < TAPS; tap = tap + 1) begin : newer_tap
-        if (tap_word(lane, tap) == 4) begin : from_stage5
-          assign windows[16 * (TAPS * lane + tap) +: 16] = stage5_word[16 * tap_lane(lane, tap) +: 16];
-        end
-        if (tap_word(lane, tap) == 3) begin : from_stage6
-          assign windows[16 * (TAPS * lane + tap) +: 16] = stage6_word[16 * tap_lane(lane, tap) +: 16];
-        end
-        if (tap_word(lane, tap) == 2) begin : from_stage7
-          assign windows[16 * (TAPS * lane + tap) +: 16] = stage7_word[16 * tap_lane(lane, tap) +: 16];
-        end
-      end
-
-      assign centre_word[16 * lane +: 16] = stage7_word[16 * lane +: 16];
-
-      // Keep only the older samples that this lane's window reaches
-      if (first_source(lane, -1) < 4) begin : history
-        reg [16 * (4 - first_source(lane, -1)) - 1:0] history1_part;
-
-        always @(posedge clk) begin
-          if (!rst_n) begin
-            history1_part <= {16 * (4 - first_source(lane, -1)){1'b0}};
-          end else begin
-            history1_part <= stage7_word[63:16 * first_source(lane, -1)];
-          end
-        end
-
-        for (tap = 0; tap < TAPS; tap = tap + 1) begin : older_tap
-          if (tap_word(lane, tap) == 1) begin : from_history1
-            assign windows[16 * (TAPS * lane + tap) +: 16] = history1_part[16 * (tap_lane(lane, tap) - first_source(lane, -1)) +: 16];
-          end
-        end
-
-        if (first_source(lane, -2) < 4) begin : oldest
-          reg [16 * (4 - first_source(lane, -2)) - 1:0] history2_part;
-
-          always @(posedge clk) begin
-            if (!rst_n) begin
-              history2_part <= {16 * (4 - first_source(lane, -2)){1'b0}};
-            end else begin
-              history2_part <= history1_part[16 * (4 - first_source(lane, -1)) - 1:16 * (first_source(lane, -2) - first_source(lane, -1))];
+            if (word == 4) begin : from_front
+              assign newer = front_word[16 * source +: 16];
+            end else begin : from_home
+              assign newer = held[slot(home(word + 1, source), word + 1, source) +: 16];
             end
-          end
 
-          for (tap = 0; tap < TAPS; tap = tap + 1) begin : oldest_tap
-            if (tap_word(lane, tap) == 0) begin : from_history2
-              assign windows[16 * (TAPS * lane + tap) +: 16] = history2_part[16 * (tap_lane(lane, tap) - first_source(lane, -2)) +: 16];
+            always @(posedge clk) begin
+              if (!rst_n)
+                value <= 16'd0;
+              else
+                value <= newer;
             end
+
+            assign held[slot(owner, word, source) +: 16] = value;
+          end else begin : unused
+            assign held[slot(owner, word, source) +: 16] = 16'd0;
           end
         end
       end
+    end
+
+    // Gather each lane's window from its own samples
+    for (owner = 0; owner < 4; owner = owner + 1) begin : lane_window
+      for (tap = 0; tap < TAPS; tap = tap + 1) begin : window_tap
+        assign windows[16 * (TAPS * owner + tap) +: 16] =
+          held[slot(owner, (owner + tap - HALF + 8) / 4, (owner + tap - HALF + 8) % 4) +: 16];
+      end
+
+      assign centre_word[16 * owner +: 16] = held[slot(owner, 2, owner) +: 16];
     end
   endgenerate
 
