@@ -11,73 +11,133 @@ module adccal_highpass (
 
   localparam LAST = 22;
   localparam CENTRE = 11;
+  localparam STAGES = 6;
+  localparam LINE = 20;
   localparam signed [31:0] ROUNDING = 32'sd16384;
   localparam signed [16:0] LARGEST = 17'sd32767;
   localparam signed [16:0] SMALLEST = -17'sd32768;
 
-  // Find the bits that hold a full-scale sample weighed by the taps first to
-  // last, plus a constant
-  function integer sum_width(input integer first, input integer last, input integer constant);
-    integer position;
-    integer value;
-    integer magnitude;
+  // The filter is in direct form. The taps are symmetric, so the two samples
+  // of a tap are added before they are weighed. The sum builds up in a chain of
+  // six stages of two taps each, and stage s works one cycle ahead of stage
+  // s - 1. Stage s can take tap m for m >= s, and reads its newer sample at age
+  // m - s. Only stage 1 and the closing stage read the newest sample, to keep
+  // the load on its register low. Every other stage pairs a large tap with a
+  // small one, and stage 6 takes the centre and the older half of tap 0.
+  function integer stage_of(input integer tap);
     begin
-      magnitude = constant;
-      for (position = first; position <= last; position = position + 1) begin
-        /* verilator lint_off WIDTHEXPAND */
-        value = highpass_tap(position);
-        /* verilator lint_on WIDTHEXPAND */
-        magnitude = magnitude + 32768 * ((value < 0) ? -value : value);
-      end
-      sum_width = 1;
-      while ((magnitude >> (sum_width - 1)) != 0)
-        sum_width = sum_width + 1;
+      if (tap == 0 || tap == CENTRE)
+        stage_of = STAGES;
+      else if (tap <= 2)
+        stage_of = 1;
+      else if (tap <= STAGES)
+        stage_of = tap - 1;
+      else
+        stage_of = CENTRE + 1 - tap;
     end
   endfunction
 
-  // The filter is in transposed form with registered products. A sample is
-  // weighed by the taps in the cycle after it arrives, and the products enter a
-  // chain of partial sums in the cycle after that. The closing stage weighs only
-  // the newest sample and adds the previous sample's product for tap 1, so no
-  // stage holds more than one constant multiplier in series with an adder. The
-  // taps are symmetric, so each product serves two positions.
-  wire signed [31:0] product [0:CENTRE];
-  wire signed [31:0] chain [2:LAST + 1];
+  // Find the taps of a stage, lower one first
+  function integer stage_tap(input integer stage, input integer upper);
+    integer tap;
+    begin
+      stage_tap = -1;
+      for (tap = CENTRE; tap >= 0; tap = tap - 1)
+        if (stage_of(tap) == stage && (stage_tap < 0 || !upper))
+          stage_tap = tap;
+    end
+  endfunction
 
-  assign chain[LAST + 1] = ROUNDING;
+  // Find the bits that hold a full-scale sample weighed by the taps of a stage
+  // and the stages above it, plus the rounding
+  function integer stage_width(input integer stage);
+    integer tap;
+    integer value;
+    integer magnitude;
+    begin
+      magnitude = 16384;
+      for (tap = 0; tap <= CENTRE; tap = tap + 1) begin
+        /* verilator lint_off WIDTHEXPAND */
+        value = highpass_tap(tap);
+        /* verilator lint_on WIDTHEXPAND */
+        if (stage_of(tap) >= stage)
+          magnitude = magnitude + ((tap == 0 || tap == CENTRE) ? 1 : 2) * 32768 * ((value < 0) ? -value : value);
+      end
+      stage_width = 1;
+      while ((magnitude >> (stage_width - 1)) != 0)
+        stage_width = stage_width + 1;
+    end
+  endfunction
+
+  integer position;
+
+  // Keep the samples that the stages still need
+  reg signed [15:0] sample_line [1:LINE];
+
+  always @(posedge clk) begin
+    for (position = 1; position <= LINE; position = position + 1) begin
+      if (!rst_n)
+        sample_line[position] <= 16'sd0;
+      else if (position == 1)
+        sample_line[position] <= sample;
+      else
+        sample_line[position] <= sample_line[position - 1];
+    end
+  end
+
+  // Index the samples by age. The sum that closes with sample n is in stage s
+  // while sample n - s arrives, so that stage reads sample n - m at age m - s.
+  wire signed [15:0] aged [0:LINE];
+
+  assign aged[0] = sample;
+
+  genvar age;
+  generate
+    for (age = 1; age <= LINE; age = age + 1) begin : gen_aged
+      assign aged[age] = sample_line[age];
+    end
+  endgenerate
+
+  // Fold and weigh each tap in its stage
+  wire signed [31:0] weighted [0:CENTRE];
 
   genvar tap;
   generate
-    for (tap = 0; tap <= CENTRE; tap = tap + 1) begin : gen_product
+    for (tap = 0; tap <= CENTRE; tap = tap + 1) begin : gen_tap
+      localparam STAGE = stage_of(tap);
       localparam signed [15:0] COEFFICIENT = highpass_tap(tap);
-      localparam WIDTH = sum_width(tap, tap, 0);
 
-      /* verilator lint_off UNUSEDSIGNAL */
-      wire signed [31:0] weighted = sample * COEFFICIENT;
-      /* verilator lint_on UNUSEDSIGNAL */
-      reg  signed [WIDTH - 1:0] value;
+      wire signed [16:0] folded;
 
-      // Weigh the sample by one tap
-      always @(posedge clk) begin
-        if (!rst_n)
-          value <= {WIDTH{1'b0}};
-        else
-          value <= weighted[WIDTH - 1:0];
+      if (tap == 0) begin : gen_older
+        assign folded = aged[LAST - STAGE];
+      end else if (tap == CENTRE) begin : gen_centre
+        assign folded = aged[CENTRE - STAGE];
+      end else begin : gen_pair
+        assign folded = aged[tap - STAGE] + aged[LAST - tap - STAGE];
       end
 
-      assign product[tap] = {{(33 - WIDTH){value[WIDTH - 1]}}, value[WIDTH - 2:0]};
+      assign weighted[tap] = folded * COEFFICIENT;
     end
+  endgenerate
 
-    for (tap = 2; tap <= LAST; tap = tap + 1) begin : gen_chain
-      localparam MIRROR = (tap <= CENTRE) ? tap : LAST - tap;
-      localparam WIDTH = sum_width(tap, LAST, 16384);
+  // Add two taps to the sum of the stage above
+  wire signed [31:0] chain [1:STAGES + 1];
+
+  assign chain[STAGES + 1] = ROUNDING;
+
+  genvar stage;
+  generate
+    for (stage = 1; stage <= STAGES; stage = stage + 1) begin : gen_stage
+      localparam FIRST = stage_tap(stage, 0);
+      localparam SECOND = stage_tap(stage, 1);
+      localparam WIDTH = stage_width(stage);
 
       /* verilator lint_off UNUSEDSIGNAL */
-      wire signed [31:0] next_partial = product[MIRROR] + chain[tap + 1];
+      wire signed [31:0] next_partial = weighted[FIRST] + weighted[SECOND] + chain[stage + 1];
       /* verilator lint_on UNUSEDSIGNAL */
       reg  signed [WIDTH - 1:0] partial;
 
-      // Add this position's product to the older partial sum
       always @(posedge clk) begin
         if (!rst_n)
           partial <= {WIDTH{1'b0}};
@@ -85,16 +145,15 @@ module adccal_highpass (
           partial <= next_partial[WIDTH - 1:0];
       end
 
-      assign chain[tap] = {{(33 - WIDTH){partial[WIDTH - 1]}}, partial[WIDTH - 2:0]};
+      assign chain[stage] = {{(33 - WIDTH){partial[WIDTH - 1]}}, partial[WIDTH - 2:0]};
     end
   endgenerate
 
   // Close the sum with the newest sample and drop 15 fraction bits
   localparam signed [15:0] NEWEST_TAP = highpass_tap(0);
 
-  wire signed [31:0] newest = sample * NEWEST_TAP;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [31:0] sum = newest + product[1] + chain[2];
+  wire signed [31:0] sum = sample * NEWEST_TAP + chain[1];
   /* verilator lint_on UNUSEDSIGNAL */
   reg  signed [16:0] rounded;
 
