@@ -20,7 +20,6 @@
   "rtl/adccal_spur_correlator.v",
   "rtl/adccal_level_estimator.v",
   "rtl/adccal_wave_synth.v",
-  "rtl/adccal_table_product.v",
   "rtl/adccal_table.v",
   "rtl/adccal_sequencer.v",
   "rtl/adccal_regfile.v",

@@ -371,13 +371,6 @@ cycles a sample, and writes four samples into each word of the idle bank:
 with cos_b(n) and sin_b(n) from the table at φ = (k_b·n) mod 512 as in the spur passes. The sum
 is exact (44 bits), so only the final rounding and saturation lose bits.
 
-The synthesizer and the correlator share one datapath for the table products: the entry register,
-the half-wave fold, the four byte multipliers and the completion of the two products. The spur
-passes and the resynthesis never overlap, and an apply runs alone, so each select follows the
-synthesizer's valid at its own stage. An assertion at each stage fails the simulation if both users
-are valid together. The correlator's sample is sign-extended to the 24 bits of a weight, which
-leaves every product exact, and the correlator keeps the low 32 bits.
-
 Commit
 ~~~~~~
 
@@ -462,11 +455,9 @@ first stage. Each scan output is gated by ``test_mode``, so in functional mode i
 In test mode the memories are disabled and the resets come from the pins. In the ``shift`` mode
 both clocks run at 10 ns with ``scan_en`` and ``test_mode`` high.
 
-The timing estimator, the correlator, the level estimator, the synthesizer, the shared table
-products and the register file each have their own clock gate, an ICG cell behind a wrapper, opened
-by ``scan_en`` for shift. A unit's gate is open while its phase of the round runs and when a
-register write reaches it. The table products' gate is open while the correlator's or the
-synthesizer's is open for its phase.
+The timing estimator, the correlator, the level estimator, the synthesizer and the register file
+each have their own clock gate, an ICG cell behind a wrapper, opened by ``scan_en`` for shift. A
+unit's gate is open while its phase of the round runs and when a register write reaches it.
 
 
 Clocks and timing

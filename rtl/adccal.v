@@ -35,13 +35,11 @@ module adccal #(
   wire          correlator_clk;
   wire          level_clk;
   wire          synth_clk;
-  wire          product_clk;
   wire          regs_clk;
   wire          timing_clock_enable;
   wire          correlator_clock_enable;
   wire          level_clock_enable;
   wire          synth_clock_enable;
-  wire          product_clock_enable;
   wire          regs_clock_enable;
 
   // Register port
@@ -156,21 +154,6 @@ module adccal #(
   wire          bank_write_enable;
   wire [6:0]    bank_write_address;
   wire [63:0]   bank_write_data;
-
-  // Shared table products
-  wire          correlator_product_read_valid;
-  wire          correlator_product_read_enable;
-  wire          correlator_product_read_negate;
-  wire          correlator_product_entry_valid;
-  wire [15:0]   correlator_product_sample;
-  wire          synth_product_read_valid;
-  wire          synth_product_read_enable;
-  wire          synth_product_read_negate;
-  wire          synth_product_entry_valid;
-  wire [23:0]   synth_product_weight_cos;
-  wire [23:0]   synth_product_weight_sin;
-  wire [39:0]   product_cos;
-  wire [39:0]   product_sin;
 
   // Correlator to level estimator
   wire          level_valid;
@@ -326,7 +309,6 @@ module adccal #(
     .correlator_clock_enable (correlator_clock_enable),
     .level_clock_enable      (level_clock_enable),
     .synth_clock_enable      (synth_clock_enable),
-    .product_clock_enable    (product_clock_enable),
     .regs_clock_enable       (regs_clock_enable)
   );
 
@@ -357,13 +339,6 @@ module adccal #(
     .enable      (synth_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (synth_clk)
-  );
-
-  adccal_clock_gate u_cg_product (
-    .clk         (core_clk),
-    .enable      (product_clock_enable),
-    .test_enable (scan_en),
-    .gated_clk   (product_clk)
   );
 
   adccal_clock_gate u_cg_regs (
@@ -635,13 +610,7 @@ module adccal #(
     .snapshot_read_data    (corrected_read_data),
     .table_read_enable     (correlator_table_enable),
     .table_read_address    (correlator_table_address),
-    .product_read_valid    (correlator_product_read_valid),
-    .product_read_enable   (correlator_product_read_enable),
-    .product_read_negate   (correlator_product_read_negate),
-    .product_entry_valid   (correlator_product_entry_valid),
-    .product_sample        (correlator_product_sample),
-    .product_cos           (product_cos[31:0]),
-    .product_sin           (product_sin[31:0]),
+    .table_read_data       (table_read_data),
     .weight_write          (weight_write),
     .weight_write_index    (register_write_index),
     .weight_write_data     (register_write_data),
@@ -678,46 +647,19 @@ module adccal #(
 
   // Waveform synthesizer
   adccal_wave_synth u_synth (
-    .clk                 (synth_clk),
-    .rst_n               (core_reset_n),
-    .start               (synth_start),
-    .bin_indices         (round_bin_index),
-    .bin_enables         (round_bin_active),
-    .weight_cos_values   (weight_cos_values),
-    .weight_sin_values   (weight_sin_values),
-    .table_read_enable   (synth_table_enable),
-    .table_read_address  (synth_table_address),
-    .product_read_valid  (synth_product_read_valid),
-    .product_read_enable (synth_product_read_enable),
-    .product_read_negate (synth_product_read_negate),
-    .product_entry_valid (synth_product_entry_valid),
-    .product_weight_cos  (synth_product_weight_cos),
-    .product_weight_sin  (synth_product_weight_sin),
-    .product_cos         (product_cos),
-    .product_sin         (product_sin),
-    .bank_write_enable   (bank_write_enable),
-    .bank_write_address  (bank_write_address),
-    .bank_write_data     (bank_write_data)
-  );
-
-  // Table products shared by the correlator and the synthesizer
-  adccal_table_product u_table_product (
-    .clk                    (product_clk),
-    .rst_n                  (core_reset_n),
-    .table_read_data        (table_read_data),
-    .correlator_read_valid  (correlator_product_read_valid),
-    .correlator_read_enable (correlator_product_read_enable),
-    .correlator_read_negate (correlator_product_read_negate),
-    .correlator_entry_valid (correlator_product_entry_valid),
-    .correlator_sample      (correlator_product_sample),
-    .synth_read_valid       (synth_product_read_valid),
-    .synth_read_enable      (synth_product_read_enable),
-    .synth_read_negate      (synth_product_read_negate),
-    .synth_entry_valid      (synth_product_entry_valid),
-    .synth_weight_cos       (synth_product_weight_cos),
-    .synth_weight_sin       (synth_product_weight_sin),
-    .product_cos            (product_cos),
-    .product_sin            (product_sin)
+    .clk                (synth_clk),
+    .rst_n              (core_reset_n),
+    .start              (synth_start),
+    .bin_indices        (round_bin_index),
+    .bin_enables        (round_bin_active),
+    .weight_cos_values  (weight_cos_values),
+    .weight_sin_values  (weight_sin_values),
+    .table_read_enable  (synth_table_enable),
+    .table_read_address (synth_table_address),
+    .table_read_data    (table_read_data),
+    .bank_write_enable  (bank_write_enable),
+    .bank_write_address (bank_write_address),
+    .bank_write_data    (bank_write_data)
   );
 
   // Sine and cosine table

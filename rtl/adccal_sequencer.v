@@ -53,7 +53,6 @@ module adccal_sequencer (
   output wire        correlator_clock_enable,
   output wire        level_clock_enable,
   output wire        synth_clock_enable,
-  output wire        product_clock_enable,
   output wire        regs_clock_enable
 );
 
@@ -446,7 +445,6 @@ module adccal_sequencer (
   assign correlator_clock_enable = ~rst_n | correlator_window | weight_write | (|weight_write_delay) | (|weight_clear);
   assign level_clock_enable      = ~rst_n | level_window | level_write | (|level_write_delay);
   assign synth_clock_enable      = ~rst_n | synth_window;
-  assign product_clock_enable    = ~rst_n | correlator_window | synth_window;
   assign regs_clock_enable       = ~rst_n | register_active;
 
 endmodule

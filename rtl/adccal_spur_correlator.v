@@ -13,13 +13,7 @@ module adccal_spur_correlator (
   input  wire [63:0]  snapshot_read_data,
   output wire         table_read_enable,
   output wire [7:0]   table_read_address,
-  output wire         product_read_valid,
-  output wire         product_read_enable,
-  output wire         product_read_negate,
-  output wire         product_entry_valid,
-  output wire [15:0]  product_sample,
-  input  wire [31:0]  product_cos,
-  input  wire [31:0]  product_sin,
+  input  wire [31:0]  table_read_data,
   input  wire         weight_write,
   input  wire [3:0]   weight_write_index,
   input  wire [23:0]  weight_write_data,
@@ -37,6 +31,8 @@ module adccal_spur_correlator (
   localparam [25:0] GRADIENT_MIN = {1'b1, 25'd0};
   localparam [23:0] WEIGHT_MAX = {1'b0, {23{1'b1}}};
   localparam [23:0] WEIGHT_MIN = {1'b1, 23'd0};
+  localparam signed [15:0] TABLE_MAX = 16'sd32767;
+  localparam signed [15:0] TABLE_MIN = -TABLE_MAX - 16'sd1;
 
   integer bin;
 
@@ -116,17 +112,14 @@ module adccal_spur_correlator (
     end
   end
 
-  // Hand the table read to the shared products
-  assign product_read_valid = read_valid;
-  assign product_read_enable = read_valid & pass_enabled;
-  assign product_read_negate = read_negate;
-
-  // Capture the snapshot word
+  // Capture the table entry and the snapshot word
   // The snapshot is read once per word, so the word is held here for its four samples.
   reg        entry_valid;
   reg        entry_first;
   reg        entry_last;
   reg [1:0]  entry_lane;
+  reg        entry_negate;
+  reg [31:0] entry_value;
   reg [63:0] snapshot_word;
 
   always @(posedge clk) begin
@@ -135,29 +128,36 @@ module adccal_spur_correlator (
       entry_first <= 1'b0;
       entry_last <= 1'b0;
       entry_lane <= 2'd0;
+      entry_negate <= 1'b0;
+      entry_value <= 32'd0;
       snapshot_word <= 64'd0;
     end else begin
       entry_valid <= read_valid;
       entry_first <= read_first;
       entry_last <= read_last;
       entry_lane <= read_lane;
+      entry_negate <= read_negate;
+      if (read_valid & pass_enabled)
+        entry_value <= table_read_data;
       if (read_valid & (read_lane == 2'd0))
         snapshot_word <= snapshot_read_data;
     end
   end
 
-  // Pick the lane
-  wire [15:0] lane_sample = snapshot_word[16 * entry_lane +: 16];
+  // Pick the lane and fold the half wave
+  wire signed [15:0] entry_cos = entry_value[15:0];
+  wire signed [15:0] entry_sin = entry_value[31:16];
+  wire signed [15:0] negated_cos = (entry_cos == TABLE_MIN) ? TABLE_MAX : -entry_cos;
+  wire signed [15:0] negated_sin = (entry_sin == TABLE_MIN) ? TABLE_MAX : -entry_sin;
 
-  assign product_entry_valid = entry_valid;
-  assign product_sample = lane_sample;
-
-  reg        sample_valid;
-  reg        sample_level;
-  reg        sample_first;
-  reg        sample_last;
-  reg [1:0]  sample_channel;
-  reg [15:0] sample_value;
+  reg               sample_valid;
+  reg               sample_level;
+  reg               sample_first;
+  reg               sample_last;
+  reg [1:0]         sample_channel;
+  reg signed [15:0] sample_value;
+  reg signed [15:0] cos_value;
+  reg signed [15:0] sin_value;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -166,14 +166,18 @@ module adccal_spur_correlator (
       sample_first <= 1'b0;
       sample_last <= 1'b0;
       sample_channel <= 2'd0;
-      sample_value <= 16'd0;
+      sample_value <= 16'sd0;
+      cos_value <= 16'sd0;
+      sin_value <= 16'sd0;
     end else begin
       sample_valid <= entry_valid & pass_enabled;
       sample_level <= entry_valid & level_pass;
       sample_first <= entry_first & level_pass;
       sample_last <= entry_last & level_pass;
       sample_channel <= entry_lane;
-      sample_value <= lane_sample;
+      sample_value <= snapshot_word[16 * entry_lane +: 16];
+      cos_value <= entry_negate ? negated_cos : entry_cos;
+      sin_value <= entry_negate ? negated_sin : entry_sin;
     end
   end
 
@@ -183,17 +187,43 @@ module adccal_spur_correlator (
   assign level_channel = sample_channel;
   assign level_sample = sample_value;
 
-  // Follow the products through the shared multipliers
-  reg partial_valid;
-  reg product_valid;
+  // Multiply by the high and low table bytes
+  reg               partial_valid;
+  reg signed [23:0] cos_high;
+  reg signed [24:0] cos_low;
+  reg signed [23:0] sin_high;
+  reg signed [24:0] sin_low;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       partial_valid <= 1'b0;
-      product_valid <= 1'b0;
+      cos_high <= 24'sd0;
+      cos_low <= 25'sd0;
+      sin_high <= 24'sd0;
+      sin_low <= 25'sd0;
     end else begin
       partial_valid <= sample_valid;
+      cos_high <= sample_value * $signed(cos_value[15:8]);
+      cos_low <= sample_value * $signed({1'b0, cos_value[7:0]});
+      sin_high <= sample_value * $signed(sin_value[15:8]);
+      sin_low <= sample_value * $signed({1'b0, sin_value[7:0]});
+    end
+  end
+
+  // Complete the products
+  reg               product_valid;
+  reg signed [31:0] product_cos;
+  reg signed [31:0] product_sin;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_cos <= 32'sd0;
+      product_sin <= 32'sd0;
+    end else begin
       product_valid <= partial_valid;
+      product_cos <= {cos_high, 8'd0} + {{7{cos_low[24]}}, cos_low};
+      product_sin <= {sin_high, 8'd0} + {{7{sin_low[24]}}, sin_low};
     end
   end
 
@@ -219,8 +249,8 @@ module adccal_spur_correlator (
       round_sin <= 1'b0;
     end else begin
       shifted_valid <= product_valid;
-      shifted_cos <= $signed(product_cos) >>> pass_step;
-      shifted_sin <= $signed(product_sin) >>> pass_step;
+      shifted_cos <= product_cos >>> pass_step;
+      shifted_sin <= product_sin >>> pass_step;
       round_cos <= (pass_step != 6'd0) & extended_cos[round_index];
       round_sin <= (pass_step != 6'd0) & extended_sin[round_index];
     end

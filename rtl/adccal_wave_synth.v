@@ -10,19 +10,14 @@ module adccal_wave_synth (
   input  wire [191:0] weight_sin_values,
   output wire         table_read_enable,
   output wire [7:0]   table_read_address,
-  output wire         product_read_valid,
-  output wire         product_read_enable,
-  output wire         product_read_negate,
-  output wire         product_entry_valid,
-  output wire [23:0]  product_weight_cos,
-  output wire [23:0]  product_weight_sin,
-  input  wire [39:0]  product_cos,
-  input  wire [39:0]  product_sin,
+  input  wire [31:0]  table_read_data,
   output wire         bank_write_enable,
   output wire [6:0]   bank_write_address,
   output wire [63:0]  bank_write_data
 );
 
+  localparam [15:0] TABLE_MAX = {1'b0, {15{1'b1}}};
+  localparam [15:0] TABLE_MIN = {1'b1, 15'd0};
   localparam [15:0] SAMPLE_MAX = {1'b0, {15{1'b1}}};
   localparam [15:0] SAMPLE_MIN = {1'b1, 15'd0};
 
@@ -88,46 +83,49 @@ module adccal_wave_synth (
     end
   end
 
-  // Hand the table read to the shared products
-  assign product_read_valid = read_valid;
-  assign product_read_enable = read_enabled;
-  assign product_read_negate = read_negate;
-
-  // Track the slot at the table entry
-  reg       entry_valid;
-  reg [2:0] entry_bin;
-  reg [8:0] entry_sample;
+  // Capture the table entry
+  reg        entry_valid;
+  reg        entry_enabled;
+  reg        entry_negate;
+  reg [2:0]  entry_bin;
+  reg [8:0]  entry_sample;
+  reg [31:0] entry_value;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
+      entry_enabled <= 1'b0;
+      entry_negate <= 1'b0;
       entry_bin <= 3'd0;
       entry_sample <= 9'd0;
+      entry_value <= 32'd0;
     end else begin
       entry_valid <= read_valid;
+      entry_enabled <= read_enabled;
+      entry_negate <= read_negate;
       entry_bin <= read_bin;
       entry_sample <= read_sample;
+      if (read_enabled)
+        entry_value <= table_read_data;
     end
   end
 
-  // Pick the bin's weights
-  assign product_entry_valid = entry_valid;
-  assign product_weight_cos = weight_cos_values[24 * entry_bin +: 24];
-  assign product_weight_sin = weight_sin_values[24 * entry_bin +: 24];
+  // Fold the half wave, silence disabled bins and pick the weights
+  wire [15:0] entry_cos = entry_value[15:0];
+  wire [15:0] entry_sin = entry_value[31:16];
+  wire [15:0] negated_cos = (entry_cos == TABLE_MIN) ? TABLE_MAX : 16'd0 - entry_cos;
+  wire [15:0] negated_sin = (entry_sin == TABLE_MIN) ? TABLE_MAX : 16'd0 - entry_sin;
+  wire [15:0] folded_cos = entry_negate ? negated_cos : entry_cos;
+  wire [15:0] folded_sin = entry_negate ? negated_sin : entry_sin;
 
-  // Delay the slot markers to the products
-  reg       operand_valid;
-  reg       operand_first;
-  reg       operand_last;
-  reg [8:0] operand_sample;
-  reg       partial_valid;
-  reg       partial_first;
-  reg       partial_last;
-  reg [8:0] partial_sample;
-  reg       product_valid;
-  reg       product_first;
-  reg       product_last;
-  reg [8:0] product_sample;
+  reg               operand_valid;
+  reg               operand_first;
+  reg               operand_last;
+  reg [8:0]         operand_sample;
+  reg signed [15:0] cos_value;
+  reg signed [15:0] sin_value;
+  reg signed [23:0] weight_cos;
+  reg signed [23:0] weight_sin;
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -135,27 +133,77 @@ module adccal_wave_synth (
       operand_first <= 1'b0;
       operand_last <= 1'b0;
       operand_sample <= 9'd0;
-      partial_valid <= 1'b0;
-      partial_first <= 1'b0;
-      partial_last <= 1'b0;
-      partial_sample <= 9'd0;
-      product_valid <= 1'b0;
-      product_first <= 1'b0;
-      product_last <= 1'b0;
-      product_sample <= 9'd0;
+      cos_value <= 16'sd0;
+      sin_value <= 16'sd0;
+      weight_cos <= 24'sd0;
+      weight_sin <= 24'sd0;
     end else begin
       operand_valid <= entry_valid;
       operand_first <= entry_valid & (entry_bin == 3'd0);
       operand_last <= entry_valid & (entry_bin == 3'd7);
       operand_sample <= entry_sample;
+      cos_value <= entry_enabled ? folded_cos : 16'd0;
+      sin_value <= entry_enabled ? folded_sin : 16'd0;
+      weight_cos <= weight_cos_values[24 * entry_bin +: 24];
+      weight_sin <= weight_sin_values[24 * entry_bin +: 24];
+    end
+  end
+
+  // Multiply by the high and low table bytes
+  reg               partial_valid;
+  reg               partial_first;
+  reg               partial_last;
+  reg [8:0]         partial_sample;
+  reg signed [31:0] cos_high;
+  reg signed [32:0] cos_low;
+  reg signed [31:0] sin_high;
+  reg signed [32:0] sin_low;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_first <= 1'b0;
+      partial_last <= 1'b0;
+      partial_sample <= 9'd0;
+      cos_high <= 32'sd0;
+      cos_low <= 33'sd0;
+      sin_high <= 32'sd0;
+      sin_low <= 33'sd0;
+    end else begin
       partial_valid <= operand_valid;
       partial_first <= operand_first;
       partial_last <= operand_last;
       partial_sample <= operand_sample;
+      cos_high <= weight_cos * $signed(cos_value[15:8]);
+      cos_low <= weight_cos * $signed({1'b0, cos_value[7:0]});
+      sin_high <= weight_sin * $signed(sin_value[15:8]);
+      sin_low <= weight_sin * $signed({1'b0, sin_value[7:0]});
+    end
+  end
+
+  // Complete the products
+  reg        product_valid;
+  reg        product_first;
+  reg        product_last;
+  reg [8:0]  product_sample;
+  reg [39:0] product_cos;
+  reg [39:0] product_sin;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      product_sample <= 9'd0;
+      product_cos <= 40'd0;
+      product_sin <= 40'd0;
+    end else begin
       product_valid <= partial_valid;
       product_first <= partial_first;
       product_last <= partial_last;
       product_sample <= partial_sample;
+      product_cos <= {cos_high, 8'd0} + {{7{cos_low[32]}}, cos_low};
+      product_sin <= {sin_high, 8'd0} + {{7{sin_low[32]}}, sin_low};
     end
   end
 
