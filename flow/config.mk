@@ -51,12 +51,20 @@ export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN*
 
-# Power grid
-export PDN_M5_PITCH = 5.4
-export PDN_M6_PITCH = 5.4
-export PDN_M7_PITCH = 10.8
-export PDN_M8_PITCH = 10.8
-export PDN_M9_PITCH = 21.6
+# Power grid. Straps lie on M8 and M9 only, and M5 only over the macros. The M9 pitch is a
+# third of release 1.0's, so its straps stay in place, and every macro, the 8.36 um table
+# too, is crossed by both rails.
+export PDN_M9_WIDTH = 1.6
+export PDN_M9_SPACING = 1.6
+export PDN_M9_PITCH = 7.2
+export PDN_RAIL_VIA_COLUMNS = 3
+# The macro grid's halo is narrower than the rows' cut, so that the rails beside a macro
+# keep their stacks.
+export PDN_MACRO_HALO = 1.0
+export PDN_MACRO_M5_WIDTH = 0.12
+export PDN_MACRO_M5_PITCH = 5.4
+export PDN_MACRO_M8_WIDTH = 1.6
+export PDN_MACRO_M8_PITCH = 5.4
 
 # Global placement and scan stitching
 export PLACE_DENSITY = 0.65

@@ -6,28 +6,29 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard-cell grid up to M9, with the block pins on M9
+# Lay the rails and the M9 straps, which are the block's supply pins
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_M5_PITCH) -offset 0.3
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_M6_PITCH) -offset 0.513
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 1.0
-add_pdn_stripe -grid core_grid -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 2.0
-add_pdn_stripe -grid core_grid -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M9_PITCH) -offset 2.0
+add_pdn_stripe -grid core_grid -layer M9 -width $::env(PDN_M9_WIDTH) -spacing $::env(PDN_M9_SPACING) \
+    -pitch $::env(PDN_M9_PITCH) -offset 2.0
 add_pdn_connect -grid core_grid -layers {M1 M2}
-add_pdn_connect -grid core_grid -layers {M2 M5}
-add_pdn_connect -grid core_grid -layers {M5 M6}
 
-# Cut pitches keep the upper vias apart: V6 spacing fails at the default, and so do
-# the M8 to M9 arrays.
-add_pdn_connect -grid core_grid -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core_grid -layers {M7 M8}
-add_pdn_connect -grid core_grid -layers {M8 M9} -cut_pitch 0.114
+# M8 runs parallel to the rails and cannot reach them, so each rail rises to the M9 straps
+# that cross it by a narrow stack. The column limit keeps the stack off most signal tracks
+# on M3 to M7, and the cut pitch keeps the V6 cuts apart.
+add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114 \
+    -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
 
-# Macros join the M5 straps from their M4 pins
+# Join the macros' M4 pins to M9 through M5 and M8 straps over each macro only
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells $::env(DESIGN_MACROS) \
-    -halo [lrepeat 4 $::env(MACRO_HALO)]
+    -halo [lrepeat 4 $::env(PDN_MACRO_HALO)]
+add_pdn_stripe -grid macro_grid -layer M5 -width $::env(PDN_MACRO_M5_WIDTH) \
+    -pitch $::env(PDN_MACRO_M5_PITCH) -offset 1.0
+add_pdn_stripe -grid macro_grid -layer M8 -width $::env(PDN_MACRO_M8_WIDTH) \
+    -pitch $::env(PDN_MACRO_M8_PITCH) -offset 1.0
 add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M8} -cut_pitch 0.114
+add_pdn_connect -grid macro_grid -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
