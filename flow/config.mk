@@ -58,13 +58,15 @@ export PDN_M9_WIDTH = 1.6
 export PDN_M9_SPACING = 1.6
 export PDN_M9_PITCH = 7.2
 export PDN_RAIL_VIA_COLUMNS = 3
+export PDN_RAIL_VIA_PITCH = 0.114
 # The macro grid's halo is narrower than the rows' cut, so that the rails beside a macro
 # keep their stacks.
 export PDN_MACRO_HALO = 1.0
-export PDN_MACRO_M5_WIDTH = 0.12
+export PDN_MACRO_M5_WIDTH = 0.216
 export PDN_MACRO_M5_PITCH = 5.4
 export PDN_MACRO_M8_WIDTH = 1.6
 export PDN_MACRO_M8_PITCH = 5.4
+export PDN_MACRO_VIA_ROWS = 4
 
 # Global placement and scan stitching
 export PLACE_DENSITY = 0.65

@@ -17,7 +17,7 @@ add_pdn_connect -grid core_grid -layers {M1 M2}
 # M8 runs parallel to the rails and cannot reach them, so each rail rises to the M9 straps
 # that cross it by a narrow stack. The column limit keeps the stack off most signal tracks
 # on M3 to M7, and the cut pitch keeps the V6 cuts apart.
-add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch 0.114 \
+add_pdn_connect -grid core_grid -layers {M2 M9} -cut_pitch $::env(PDN_RAIL_VIA_PITCH) \
     -max_columns $::env(PDN_RAIL_VIA_COLUMNS)
 
 # Join the macros' M4 pins to M9 through M5 and M8 straps over each macro only
@@ -28,7 +28,9 @@ add_pdn_stripe -grid macro_grid -layer M5 -width $::env(PDN_MACRO_M5_WIDTH) \
 add_pdn_stripe -grid macro_grid -layer M8 -width $::env(PDN_MACRO_M8_WIDTH) \
     -pitch $::env(PDN_MACRO_M8_PITCH) -offset 1.0
 add_pdn_connect -grid macro_grid -layers {M4 M5}
-add_pdn_connect -grid macro_grid -layers {M5 M8} -cut_pitch 0.114
+
+# Stack M5 to M8 in short columns, so that M6 keeps its tracks across the macros
+add_pdn_connect -grid macro_grid -layers {M5 M8} -cut_pitch 0.114 -max_rows $::env(PDN_MACRO_VIA_ROWS)
 add_pdn_connect -grid macro_grid -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
