@@ -26,7 +26,10 @@ export CORE_ASPECT = 5
 export CORE_WIDTH = 314.55
 export CORE_HEIGHT = 62.91
 export CORE_MARGIN = 1.08
-export REGION_WIDTHS = 15 110 19 156
+# Widths of the plan's regions west to east, scaled to the core: register port, lanes,
+# banks with the corrected snapshot, correlator with the units around it, and the timing
+# estimator with the raw snapshot
+export REGION_WIDTHS = 4 80 45 73 98
 # The placer fences every region, and fenced lanes cost the update loops 60 to 200 ps
 # at global placement, so the lane guides are off.
 export LANE_GUIDES = 0
@@ -40,7 +43,6 @@ export MACRO_BANK_UPPER = u_wave.u_bank0.*
 export MACRO_BANK_LOWER = u_wave.u_bank1.*
 export MACRO_RAW = u_snap.u_raw.*
 export MACRO_CORRECTED = u_snap.u_cor.*
-export MACRO_CORRECTED_OFFSET = 62
 export MACRO_TABLE = u_table.u_ram.*
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25

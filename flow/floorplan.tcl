@@ -43,8 +43,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 source flow/strip.tcl
-puts [format "Regions: register %.2f, datapath %.2f, bank column %.2f, estimator %.2f to %.2f um" \
-    $register_x $datapath_x $bank_x $estimator_x $east_x]
+puts [format "Regions: register %.2f, datapath %.2f, bank column %.2f, correlator %.2f, timing %.2f to %.2f um" \
+    $register_x $datapath_x $bank_x $correlator_x $timing_x $east_x]
 
 source flow/scan_swap.tcl
 read_sdc $::env(FLOW_SDC)

@@ -9,7 +9,7 @@ import klayout.lay as lay
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", nargs="+", required=True)
-parser.add_argument("--regions", nargs=4, type=float, required=True, metavar="WIDTH")
+parser.add_argument("--regions", nargs="+", type=float, required=True, metavar="WIDTH")
 parser.add_argument("--width", type=int, default=1200)
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -89,7 +89,7 @@ for name, master, x, y in re.findall(r"\n\s+- (\S+) (\S+) .*?\+ (?:PLACED|FIXED)
         top.shapes(layer_logic).insert(box)
         logic += 1
 
-# Outline the four regions of the plan and the fences written into the layout
+# Outline the regions of the plan and the fences written into the layout
 plan_width = sum(args.regions)
 edges = [core[0]]
 for width in args.regions:

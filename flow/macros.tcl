@@ -36,22 +36,27 @@ set macro_gap [expr {2 * $halo}]
 set bank_left [expr {$bank_x + $halo}]
 set upper_bank [place_macro_at $::env(MACRO_BANK_UPPER) $bank_left $core_top R0]
 set bank_height [expr {double([[$upper_bank getMaster] getHeight]) / $dbu}]
+set bank_width [expr {double([[$upper_bank getMaster] getWidth]) / $dbu}]
 set lower_top [expr {$core_top - $bank_height - $macro_gap}]
 set lower_top [expr {$core_bottom + floor(($lower_top - $core_bottom) / $row_height) * $row_height}]
 place_macro_at $::env(MACRO_BANK_LOWER) $bank_left $lower_top R0
 
-# Raw snapshot at the west end of the estimator, pins east to the timing estimator
-place_macro_at $::env(MACRO_RAW) [expr {$estimator_x + $halo}] $core_top MY
-
-# Corrected snapshot ahead of the correlator and level estimator, pins east
-set corrected_x [expr {$estimator_x + $::env(MACRO_CORRECTED_OFFSET) * $scale}]
-set corrected_x [expr {round($corrected_x / $site_width) * $site_width}]
+# Corrected snapshot back to back with the banks, pins east to the correlator
+set corrected_x [expr {$bank_left + $bank_width + $macro_gap}]
+set corrected_x [expr {ceil($corrected_x / $site_width - 1e-6) * $site_width}]
 place_macro_at $::env(MACRO_CORRECTED) $corrected_x $core_top MY
 
-# Table flush with the east edge, pins west to the correlator and synthesizer
+# Table at the east end of the correlator region, pins west to the correlator and
+# synthesizer, its back to the timing estimator
 set table [find_macro $::env(MACRO_TABLE)]
-set table_width [expr {double([[$table getMaster] getWidth]) / $dbu}]
-place_macro_at $::env(MACRO_TABLE) [expr {$core_right - $table_width}] $core_top R0
+set table_x [expr {$timing_x - $halo - double([[$table getMaster] getWidth]) / $dbu}]
+set table_x [expr {floor($table_x / $site_width + 1e-6) * $site_width}]
+place_macro_at $::env(MACRO_TABLE) $table_x $core_top R0
+
+# Raw snapshot flush with the east edge, pins west to the timing estimator that reads it
+set raw [find_macro $::env(MACRO_RAW)]
+set raw_width [expr {double([[$raw getMaster] getWidth]) / $dbu}]
+place_macro_at $::env(MACRO_RAW) [expr {$core_right - $raw_width}] $core_top R0
 
 # Keep global placement off the pin edges of the macros, so that their wires have room.
 # The blockages are soft because the taps and end caps stand in them.

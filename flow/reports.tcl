@@ -83,13 +83,13 @@ proc report_stage {stage} {
     set bottom $::core_bottom
     set top $::core_top
     set edges $::region_edges
-    set names {register lane0 lane1 lane2 lane3 bank_column estimator}
+    set names {register lane0 lane1 lane2 lane3 bank_column correlator timing}
     set lane_width $::lane_width
-    set bounds [list [lindex $edges 0] [lindex $edges 1]]
+    set bounds [lrange $edges 0 1]
     for {set lane 1} {$lane <= 4} {incr lane} {
         lappend bounds [expr {[lindex $edges 1] + $lane * $lane_width}]
     }
-    lappend bounds [lindex $edges 3] [lindex $edges 4]
+    lappend bounds {*}[lrange $edges 3 end]
     for {set index 0} {$index < [llength $names]} {incr index} {
         lassign [region_density $block $dbu [lindex $bounds $index] $bottom [lindex $bounds $index+1] $top] cells free
         puts $report [format "density_%s_pct %.1f" [lindex $names $index] [expr {100.0 * $cells / $free}]]

@@ -9,7 +9,12 @@ set core_width [expr {$core_right - $core_left}]
 set site_width 0.054
 set row_height 0.27
 
-# Divide the strip west to east by the plan's widths
+# Divide the strip west to east by the plan's widths: register port, lanes, banks with
+# the corrected snapshot, correlator with the level estimator, register file, sequencer,
+# synthesizer and table, and the timing estimator with the raw snapshot at the east end
+if {[llength $::env(REGION_WIDTHS)] != 5} {
+    error "REGION_WIDTHS needs five widths, not '$::env(REGION_WIDTHS)'"
+}
 set plan_width [tcl::mathop::+ {*}$::env(REGION_WIDTHS)]
 set scale [expr {$core_width / $plan_width}]
 set region_edges [list $core_left]
@@ -18,5 +23,5 @@ foreach width $::env(REGION_WIDTHS) {
     lappend region_edges [expr {round($edge / $site_width) * $site_width}]
 }
 lset region_edges end $core_right
-lassign $region_edges register_x datapath_x bank_x estimator_x east_x
+lassign $region_edges register_x datapath_x bank_x correlator_x timing_x east_x
 set lane_width [expr {($bank_x - $datapath_x) / 4.0}]

@@ -2,7 +2,7 @@
 # Broken layout for the floorplan check
 
 # Turn the raw snapshot by 90 degrees, move out_data[0] to the south edge and a
-# register-port register into the estimator region
+# register-port register far east, into the timing region
 lassign $argv source target
 set file [open $source]
 set text [read $file]

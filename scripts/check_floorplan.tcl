@@ -296,9 +296,13 @@ if {[dict exists $pins core_clk]} {
 
 # Sample pins of lane k over quarter k of the datapath
 set plan [setting REGION_WIDTHS]
+if {[llength $plan] != 5} {
+    error "REGION_WIDTHS needs five widths (register, datapath, bank column, correlator, timing), not '$plan'"
+}
+lassign $plan register_plan datapath_plan
 set scale [expr {double($core_x1 - $core_x0) / [tcl::mathop::+ {*}$plan]}]
-set datapath_x0 [expr {$core_x0 + [lindex $plan 0] * $scale}]
-set lane_width [expr {[lindex $plan 1] * $scale / 4.0}]
+set datapath_x0 [expr {$core_x0 + $register_plan * $scale}]
+set lane_width [expr {$datapath_plan * $scale / 4.0}]
 set tolerance [expr {2 * $dbu}]
 set stray 0
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -674,7 +678,7 @@ proc output_registers {pin} {
 }
 
 # The register region's east edge, by the plan's widths
-set register_x1 [expr {$core_x0 + [lindex $plan 0] * $scale}]
+set register_x1 [expr {$core_x0 + $register_plan * $scale}]
 set report_file [expr {[info exists ::env(PORT_REPORT)] ? $::env(PORT_REPORT) : "[file rootname $def_file]_port_registers.txt"}]
 set report [open $report_file w]
 puts $report [format "%-16s %-48s %10s %10s %10s" pin register x_um y_um distance_um]

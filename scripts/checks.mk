@@ -160,7 +160,7 @@ own-checks-fails: $(MODEL_LIST)
 	$(call expect_failure,port-clock-skew,a late clock on an input register,OWN_LAYOUT=$(FAULT_DIR)/skew.odb,FAIL: a core_clk port register,skew)
 	$(call expect_failure,update-loop-slack,a $(SHORT_PERIOD) ps core clock,OWN_SDC=$(FAULT_DIR)/short_period.sdc,FAIL: update-loop setup slack,short_period)
 	tclsh scripts/break_layout.tcl $(OWN_DEF) $(FAULT_DIR)/broken.def
-	$(call expect_failure,floorplan,a layout with a register-port register in the estimator region,OWN_DEF=$(FAULT_DIR)/broken.def,FAIL: register-port register,floorplan)
+	$(call expect_failure,floorplan,a layout with a register-port register in the timing region,OWN_DEF=$(FAULT_DIR)/broken.def,FAIL: register-port register,floorplan)
 	@echo "PASS: every own check failed on its faulty input"
 
 # Floorplan, pins, scan chains and port registers of the final layout
