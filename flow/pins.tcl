@@ -10,8 +10,14 @@ proc bus_bits {name first last} {
 
 set die_right [expr {$core_right + $margin}]
 set die_top [expr {$core_top + $margin}]
+set track_pitch 0.048
+set track_offset 0.012
 
-# Samples of lane k over its own quarter, inputs south and outputs north
+# The location is the pin's centre, so a pin starts half its length inside the edge.
+set sample_length 0.084
+
+# Samples of lane k spread evenly over its own quarter, inputs south and outputs north,
+# so that each bit's port buffer and register fit above or below its own pin
 for {set lane 0} {$lane < 4} {incr lane} {
     set left [expr {$datapath_x + $lane * $lane_width + 1.0}]
     set right [expr {$datapath_x + ($lane + 1) * $lane_width - 1.0}]
@@ -21,8 +27,17 @@ for {set lane 0} {$lane < 4} {incr lane} {
         set inputs [linsert $inputs 0 in_valid]
         set outputs [linsert $outputs 0 out_valid]
     }
-    set_io_pin_constraint -pin_names $inputs -region bottom:$left-$right -group -order
-    set_io_pin_constraint -pin_names $outputs -region top:$left-$right -group -order
+    foreach {pins y} [list $inputs [expr {$sample_length / 2}] $outputs [expr {$die_top - $sample_length / 2}]] {
+        set spacing [expr {($right - $left) / [llength $pins]}]
+        set index 0
+        foreach pin $pins {
+            set x [expr {$left + ($index + 0.5) * $spacing}]
+            set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+            place_pin -pin_name $pin -layer $::env(PIN_LAYER_V) -location [list $x $y] \
+                -pin_size [list 0.024 $sample_length]
+            incr index
+        }
+    }
 }
 
 # Register port, resets and test pins on the west edge
@@ -36,10 +51,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 set_io_pin_constraint -pin_names $test_pins -region left:* -group -order
 
 # Core clock at the middle of the south edge
-set track_pitch 0.048
-set track_offset 0.012
 set clock_x [expr {$track_offset + round(($die_right / 2.0 - $track_offset) / $track_pitch) * $track_pitch}]
-# The location is the pin's centre, so the pin starts half its length inside the edge.
 set clock_length 0.5
 place_pin -pin_name core_clk -layer $::env(PIN_LAYER_V) -location [list $clock_x [expr {$clock_length / 2}]] \
     -pin_size [list 0.024 $clock_length]

@@ -15,7 +15,7 @@ if {$count != 1} {
 set start [string first "- out_data\[0\] + NET" $text]
 set end [string first ";" $text $start]
 set pin [string range $text $start $end]
-if {![regsub {PLACED \( (-?\d+) -?\d+ \) \S+} $pin {PLACED ( \1 0 ) N} moved]} {
+if {![regsub {(PLACED|FIXED) \( (-?\d+) -?\d+ \) \S+} $pin {\1 ( \2 0 ) N} moved]} {
     error "out_data\[0\] not found in $source"
 }
 set text [string replace $text $start $end $moved]
