@@ -148,13 +148,19 @@ CHECK_DEF ?= $(BUILD_DIR)/3_place.def
 check-floorplan:
 	tclsh scripts/check_floorplan.tcl $(CHECK_DEF) $(BUILD_DIR)/synth.v
 
+BROKEN_FAULTS := has orientation E|is on the south edge, not north|register-port register u_port.reg_rdata|register u_front0.raw_sample.* from in_data
+
 check-floorplan-fails: $(BUILD_DIR)/3_1_global.odb
 	tclsh scripts/break_layout.tcl $(BUILD_DIR)/3_1_global.def $(BUILD_DIR)/broken.def
-	@if tclsh scripts/check_floorplan.tcl $(BUILD_DIR)/broken.def $(BUILD_DIR)/synth.v; then \
-	    echo "FAIL: the floorplan check passed a layout with a rotated macro, a moved pin and a register-port register out of its region"; exit 1; \
-	else \
-	    echo "PASS: the floorplan check rejected the broken layout"; \
+	@if tclsh scripts/check_floorplan.tcl $(BUILD_DIR)/broken.def $(BUILD_DIR)/synth.v > $(BUILD_DIR)/broken_floorplan.log 2>&1; then \
+	    echo "FAIL: the floorplan check passed a layout with a rotated macro, a moved pin and two registers far from their pins"; exit 1; \
 	fi
+	@grep -E "FAIL|^Floorplan check" $(BUILD_DIR)/broken_floorplan.log
+	@echo '$(BROKEN_FAULTS)' | tr '|' '\n' | while read -r fault; do \
+	    grep -q -E "FAIL: .*$$fault" $(BUILD_DIR)/broken_floorplan.log \
+	        || { echo "FAIL: the floorplan check missed the planted fault '$$fault'"; exit 1; }; \
+	done
+	@echo "PASS: the floorplan check rejected the broken layout for each planted fault"
 
 # The flow checks' own demonstration: a database with overlapping macros and a cut supply
 # pin, read with constraints that leave the scan inputs free and name a missing register

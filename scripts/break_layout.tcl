@@ -1,8 +1,8 @@
 #!/usr/bin/env tclsh
 # Broken layout for the floorplan check
 
-# Turn the raw snapshot by 90 degrees, move out_data[0] to the south edge and a
-# register-port register far east, into the timing region
+# Turn the raw snapshot by 90 degrees, move out_data[0] to the south edge, and move a
+# register-port register and in_data[0]'s register to x = 250 um, far from their pins
 lassign $argv source target
 set file [open $source]
 set text [read $file]
@@ -25,8 +25,13 @@ if {$count != 1} {
     error "u_port.reg_rdata\[0\] not found in $source"
 }
 
+set count [regsub {(- u_front0\.raw_sample\\\[0\\\]\S* \S+ \+ PLACED \( )-?\d+} $text {\1250000} text]
+if {$count != 1} {
+    error "u_front0.raw_sample\[0\] not found in $source"
+}
+
 set file [open $target w]
 puts -nonewline $file $text
 close $file
 puts "Wrote $target: u_snap.u_raw.u_mem turned to R270 (E), out_data\[0\] moved to the south edge,\
-    u_port.reg_rdata\[0\] moved to x = 250 um"
+    u_port.reg_rdata\[0\] and u_front0.raw_sample\[0\] moved to x = 250 um"

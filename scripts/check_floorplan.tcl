@@ -80,11 +80,12 @@ foreach {-> x y count step} [regexp -all -inline {\nROW \S+ \S+ (-?\d+) (-?\d+) 
 set row_height 270
 set core_y1 [expr {[tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]] + $row_height}]
 
-# Components: name, master, x, y, orientation
+# Components: name, master, x, y, orientation. Cells that placement added carry a source
+# ahead of their place.
 set components {}
 set masters {}
 foreach statement [split [section $text COMPONENTS] ";"] {
-    if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> name master status x y orient]} {
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $statement -> name master status x y orient]} {
         dict set components $name [list $master $x $y $orient]
         dict incr masters $master
     } elseif {[regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master]} {
@@ -730,6 +731,176 @@ close $report
 puts "  distances of every port register: $report_file"
 if {!$outside} {
     pass [format "every register-port register within the register region (east edge %.2f um)" [expr {$register_x1 / double($dbu)}]]
+}
+
+# Sample pins: every data bit's port buffer and register within the specification's reach
+# of its pin, measured from the pin's centre to the cell's centre, and the valids' buffer
+# trees across the lanes
+step "sample pins"
+set buffer_reach [setting SAMPLE_BUFFER_REACH]
+set register_reach [setting SAMPLE_REGISTER_REACH]
+
+proc reach {inst pin_x pin_y} {
+    lassign [dict get $::components $inst] master x y
+    lassign [dict get $::sizes $master] width height
+    set centre_x [expr {$x + $width * $::dbu / 2.0}]
+    set centre_y [expr {$y + $height * $::dbu / 2.0}]
+    return [expr {(abs($centre_x - $pin_x) + abs($centre_y - $pin_y)) / double($::dbu)}]
+}
+
+# The port buffer: the only cell on the pin's net, a buffer that the pin drives or that drives it
+proc port_buffer {name} {
+    set net [net_of PIN $name]
+    if {$net eq ""} {
+        return ""
+    }
+    set cells [lsearch -all -inline -not -index 0 [dict get $::net_pins $net] PIN]
+    if {[llength $cells] != 1} {
+        return ""
+    }
+    lassign [lindex $cells 0] inst pin
+    if {![is_buffer [master_of $inst]] || ($name in $::inputs) != ($pin eq "A")} {
+        return ""
+    }
+    return $inst
+}
+
+proc lane_of {x} {
+    return [expr {int(floor(($x - $::datapath_x0) / $::lane_width))}]
+}
+
+set sample_file [expr {[info exists ::env(SAMPLE_REPORT)] ? $::env(SAMPLE_REPORT) : "[file rootname $def_file]_sample_pins.txt"}]
+set report [open $sample_file w]
+puts $report [format "%-14s %-40s %9s %-44s %9s" pin port_buffer reach_um register reach_um]
+set far 0
+foreach bus {in_data out_data} {
+    set widest_buffer 0.0
+    set widest_register 0.0
+    set farthest ""
+    set count 0
+    foreach name [lsort -dictionary [dict keys $pins]] {
+        if {![string match "$bus\\\[*" $name]} continue
+        incr count
+        lassign [dict get $pins $name] layer pin_x pin_y
+        set buffer [port_buffer $name]
+        if {$buffer eq ""} {
+            fail "pin $name has no port buffer of its own"
+            incr far
+            continue
+        }
+        set buffer_distance [reach $buffer $pin_x $pin_y]
+        set registers [expr {$name in $inputs ? [input_registers $name] : [output_registers $name]}]
+        if {[llength $registers] != 1} {
+            fail "pin $name reaches [llength $registers] registers, not one"
+            incr far
+            continue
+        }
+        set register [lindex $registers 0]
+        set register_distance [reach $register $pin_x $pin_y]
+        puts $report [format "%-14s %-40s %9.2f %-44s %9.2f" $name [string map {\\ {}} $buffer] $buffer_distance \
+            [string map {\\ {}} $register] $register_distance]
+        if {$buffer_distance > $buffer_reach} {
+            fail [format "port buffer %s lies %.2f um from %s, beyond %s um" [string map {\\ {}} $buffer] \
+                $buffer_distance $name $buffer_reach]
+            incr far
+        }
+        if {$register_distance > $register_reach} {
+            fail [format "register %s lies %.2f um from %s, beyond %s um" [string map {\\ {}} $register] \
+                $register_distance $name $register_reach]
+            incr far
+        }
+        set widest_buffer [expr {max($widest_buffer, $buffer_distance)}]
+        if {$register_distance > $widest_register} {
+            set widest_register $register_distance
+            set farthest "[string map {\\ {}} $register] from $name"
+        }
+    }
+    if {!$count} {
+        fail "no $bus pins in the layout"
+        incr far
+    }
+    puts [format "  %s: %d pins, port buffers within %.2f um, registers within %.2f um (%s)" \
+        $bus $count $widest_buffer $widest_register $farthest]
+}
+
+# The valids: in_valid's tree from its port buffer to every lane, out_valid's chain back
+# to its register
+foreach name {in_valid out_valid} {
+    if {![dict exists $pins $name]} {
+        fail "pin $name is not placed"
+        continue
+    }
+    lassign [dict get $pins $name] layer pin_x pin_y
+    set buffer [port_buffer $name]
+    if {$buffer eq ""} {
+        fail "pin $name has no port buffer of its own"
+        incr far
+        continue
+    }
+    set buffer_distance [reach $buffer $pin_x $pin_y]
+    if {$buffer_distance > $buffer_reach} {
+        fail [format "port buffer %s lies %.2f um from %s, beyond %s um" [string map {\\ {}} $buffer] \
+            $buffer_distance $name $buffer_reach]
+        incr far
+    }
+
+    # Walk the tree from the pin through buffers and inverters, and through a gate that is
+    # the only load of its net, such as the gate that qualifies in_valid with the reset
+    set buffers {}
+    set gates 0
+    set ends {}
+    set nets [list [net_of PIN $name]]
+    set seen {}
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "" || [dict exists $seen $net]} continue
+            dict set seen $net 1
+            set cells {}
+            foreach connection [dict get $::net_pins $net] {
+                lassign $connection inst pin
+                if {$inst eq "PIN" || [dict exists $buffers $inst]} continue
+                if {($name in $inputs) != ($pin ni $output_pins)} continue
+                lappend cells $inst
+            }
+            foreach inst $cells {
+                set master [master_of $inst]
+                set output [expr {$name in $inputs ? "Y" : "A"}]
+                if {[is_buffer $master] || [is_inverter $master]} {
+                    dict set buffers $inst 1
+                    lappend next [net_of $inst $output]
+                } elseif {[llength $cells] == 1 && $name in $inputs && ![is_register $master]} {
+                    incr gates
+                    lappend next [net_of $inst $output]
+                } else {
+                    dict set ends $inst 1
+                }
+            }
+        }
+        set nets $next
+    }
+    set xs [lmap inst [dict keys $buffers] {expr {[lindex [dict get $components $inst] 1] / double($dbu)}}]
+    set end_xs [lmap inst [dict keys $ends] {expr {[lindex [dict get $components $inst] 1] / double($dbu)}}]
+    if {![llength $end_xs]} {
+        fail "pin $name reaches no cell through its buffers"
+        incr far
+        continue
+    }
+    set lanes [lsort -unique -integer [lmap x $end_xs {lane_of [expr {$x * $dbu}]}]]
+    set outside [llength [lmap x $end_xs {expr {[lane_of [expr {$x * $dbu}]] ni {0 1 2 3} ? 1 : [continue]}}]]
+    set lanes [lmap lane $lanes {expr {$lane in {0 1 2 3} ? $lane : [continue]}}]
+    set what [expr {$name in $inputs ? "loads" : "drivers"}]
+    puts $report [format "%-14s %-40s %9.2f %d buffers and inverters, %d gates, %d %s" $name \
+        [string map {\\ {}} $buffer] $buffer_distance [dict size $buffers] $gates [dict size $ends] $what]
+    puts [format "  %s: port buffer %.2f um from the pin, %d buffers and inverters over x = %.1f to %.1f um and %d gates, %d %s over x = %.1f to %.1f um (lanes %s, %d outside the lanes)" \
+        $name $buffer_distance [dict size $buffers] [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        $gates [dict size $ends] $what [tcl::mathfunc::min {*}$end_xs] [tcl::mathfunc::max {*}$end_xs] \
+        [join $lanes ,] $outside]
+}
+close $report
+puts "  port buffers and registers of every sample pin: $sample_file"
+if {!$far} {
+    pass "every sample pin's port buffer within $buffer_reach um and every data bit's register within $register_reach um of its pin"
 }
 
 puts ""

@@ -26,6 +26,10 @@ SLVT_LIMIT := 35
 START_UTILIZATION := 53
 START_UTILIZATION_TOLERANCE := 1.0
 
+# Reach in um from a sample pin's centre to its port buffer's and its register's centres
+export SAMPLE_BUFFER_REACH := 5
+export SAMPLE_REGISTER_REACH := 10
+
 OWN_CHECKS := scan-shift reset-x vt-share start-utilization port-clock-skew update-loop-slack floorplan
 .PHONY: own-checks own-checks-fails $(OWN_CHECKS) reset-x-rtl reset-x-netlist check-models
 
@@ -161,9 +165,11 @@ own-checks-fails: $(MODEL_LIST)
 	$(call expect_failure,update-loop-slack,a $(SHORT_PERIOD) ps core clock,OWN_SDC=$(FAULT_DIR)/short_period.sdc,FAIL: update-loop setup slack,short_period)
 	tclsh scripts/break_layout.tcl $(OWN_DEF) $(FAULT_DIR)/broken.def
 	$(call expect_failure,floorplan,a layout with a register-port register in the timing region,OWN_DEF=$(FAULT_DIR)/broken.def,FAIL: register-port register,floorplan)
+	$(call expect_failure,floorplan,a layout with in_data[0]'s register far from its pin,OWN_DEF=$(FAULT_DIR)/broken.def,FAIL: register .* from in_data,floorplan_sample)
 	@echo "PASS: every own check failed on its faulty input"
 
 # Floorplan, pins, scan chains and port registers of the final layout
 floorplan:
 	@mkdir -p $(OWN_DIR)
-	PORT_REPORT=$(OWN_DIR)/port_registers.txt tclsh scripts/check_floorplan.tcl $(OWN_DEF) $(OWN_SYNTH)
+	PORT_REPORT=$(OWN_DIR)/port_registers.txt SAMPLE_REPORT=$(OWN_DIR)/sample_pins.txt \
+	    tclsh scripts/check_floorplan.tcl $(OWN_DEF) $(OWN_SYNTH)
