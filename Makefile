@@ -58,7 +58,8 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # Global placement with scan stitching
-GLOBAL_SCRIPTS := flow/setup.tcl flow/strip.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/reports.tcl
+GLOBAL_SCRIPTS := flow/setup.tcl flow/strip.tcl flow/global_place.tcl flow/samples.tcl flow/scan_stitch.tcl \
+                  flow/reports.tcl
 GLOBAL_SETTINGS := PORT_BUFFER SCAN_CHAINS SCAN_OUT_GATE PLACE_DENSITY PLACE_SEED PNR_DONT_USE \
                    SIGNAL_LAYERS CLOCK_LAYERS
 
@@ -76,7 +77,7 @@ $(BUILD_DIR)/3_1_global.odb: $(STAMPS)/global.hash
 global: $(BUILD_DIR)/3_1_global.odb
 
 # Repair and detailed placement
-PLACE_SCRIPTS := flow/setup.tcl flow/strip.tcl flow/detail_place.tcl flow/reports.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/strip.tcl flow/detail_place.tcl flow/samples.tcl flow/reports.tcl
 PLACE_SETTINGS := PLACE_SEED PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 
 $(STAMPS)/place.hash: $(BUILD_DIR)/3_1_global.odb FORCE

@@ -8,9 +8,19 @@ source flow/reports.tcl
 estimate_parasitics -placement
 repair_design -case_ports
 
-# Legalize and improve
+# Legalize and improve. The sample ports' buffers and registers stay where the legalizer
+# puts them, beside their pins, because the improvement for wire length would pull the
+# output registers up to 6 um towards the lanes.
 detailed_placement
+source flow/samples.tcl
+set sample_cells [lmap cell [sample_cells $block $dbu] {lindex $cell 0}]
+foreach inst $sample_cells {
+    $inst setPlacementStatus LOCKED
+}
 improve_placement -random_seed $::env(PLACE_SEED)
+foreach inst $sample_cells {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Check that every cell and macro reaches the grid

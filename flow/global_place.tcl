@@ -6,90 +6,27 @@ source flow/strip.tcl
 # Buffer the ports
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
-# Cells on a net other than the given one, driving it or loading it
-proc net_neighbours {net from_inst want_driver} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {$inst eq $from_inst} continue
-        if {$want_driver ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
-        lappend found $iterm
-    }
-    return $found
-}
-
-# The register that a sample pin's buffer feeds, through at most three gates, or the
-# register that drives an output buffer through buffers and inverters
-proc sample_register {buffer is_input} {
-    set registers {}
-    set frontier [list $buffer]
-    for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
-        set next {}
-        foreach inst $frontier {
-            foreach iterm [$inst getITerms] {
-                if {$is_input ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
-                if {[$iterm getNet] eq "NULL"} continue
-                foreach other [net_neighbours [$iterm getNet] $inst [expr {!$is_input}]] {
-                    set cell [$other getInst]
-                    set master [$cell getMaster]
-                    if {[$master isSequential]} {
-                        if {!$is_input || [[$other getMTerm] getName] eq "D"} {
-                            dict set registers [$cell getName] $cell
-                        }
-                    } elseif {$is_input || [regexp {^(BUF|INV|HB)} [$master getName]]} {
-                        lappend next $cell
-                    }
-                }
-            }
-        }
-        set frontier $next
-    }
-    return [dict values $registers]
-}
-
-# Hold each sample pin's port buffer in the row at its pin, and each data bit's register
-# one or two rows further in, alternating so that neighbours do not overlap. The input
-# registers also write the raw snapshot, and the output registers are fed by the lanes,
-# so the placer would otherwise pull them far from their pins.
+# Hold each sample pin's port buffer and each data bit's register beside the pin. The
+# input registers also write the raw snapshot, and the output registers are fed by the
+# lanes, so the placer would otherwise pull them far from their pins.
+source flow/samples.tcl
 set held_location {}
-set sample_count 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {![regexp {^(in|out)_(valid|data\[(\d+)\])$} $name -> side kind bit]} continue
-    set is_input [expr {$side eq "in"}]
-    set net [$bterm getNet]
-    set ends [net_neighbours $net NULL [expr {!$is_input}]]
-    set buffer [[lindex $ends 0] getInst]
-    if {[llength $ends] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
-        error "sample pin $name has no port buffer of its own"
+set sample_cells [sample_cells $block $dbu]
+foreach cell $sample_cells {
+    lassign $cell inst is_input pin_x row
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set x [expr {$core_left + round(($pin_x - $width / 2 - $core_left) / $site_width) * $site_width}]
+    if {$is_input} {
+        set y [expr {$core_bottom + $row * $row_height}]
+    } else {
+        set y [expr {$core_top - ($row + 1) * $row_height}]
     }
-    set cells [list $buffer 0]
-    if {$kind ne "valid"} {
-        set registers [sample_register $buffer $is_input]
-        if {[llength $registers] != 1} {
-            error "sample pin $name reaches [llength $registers] registers, not one"
-        }
-        lappend cells [lindex $registers 0] [expr {1 + $bit % 2}]
-    }
-
-    set box [$bterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    foreach {inst row} $cells {
-        set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-        set x [expr {$core_left + round(($pin_x - $width / 2 - $core_left) / $site_width) * $site_width}]
-        if {$is_input} {
-            set y [expr {$core_bottom + $row * $row_height}]
-        } else {
-            set y [expr {$core_top - ($row + 1) * $row_height}]
-        }
-        set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
-        $inst setLocation {*}$location
-        $inst setPlacementStatus LOCKED
-        dict set held_location [$inst getName] $location
-    }
-    incr sample_count
+    set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+    dict set held_location [$inst getName] $location
 }
-puts "Samples: port buffers and registers of $sample_count pins held at their pins"
+puts "Samples: [llength $sample_cells] port buffers and registers held at their pins"
 
 # Registers outside the register-port fence that drive logic inside it, found before
 # placement, which may buffer their outputs
