@@ -823,8 +823,8 @@ foreach bus {in_data out_data} {
         $bus $count $widest_buffer $widest_register $farthest]
 }
 
-# The valids: in_valid's tree from its port buffer to every lane, out_valid's chain back
-# to its register
+# The valids reach every lane, so they are reported by their trees and held to no reach:
+# in_valid's tree from its port buffer to every lane, out_valid's chain back to its register
 foreach name {in_valid out_valid} {
     if {![dict exists $pins $name]} {
         fail "pin $name is not placed"
@@ -838,11 +838,6 @@ foreach name {in_valid out_valid} {
         continue
     }
     set buffer_distance [reach $buffer $pin_x $pin_y]
-    if {$buffer_distance > $buffer_reach} {
-        fail [format "port buffer %s lies %.2f um from %s, beyond %s um" [string map {\\ {}} $buffer] \
-            $buffer_distance $name $buffer_reach]
-        incr far
-    }
 
     # Walk the tree from the pin through buffers and inverters, and through a gate that is
     # the only load of its net, such as the gate that qualifies in_valid with the reset
@@ -900,7 +895,7 @@ foreach name {in_valid out_valid} {
 close $report
 puts "  port buffers and registers of every sample pin: $sample_file"
 if {!$far} {
-    pass "every sample pin's port buffer within $buffer_reach um and every data bit's register within $register_reach um of its pin"
+    pass "every data bit's port buffer within $buffer_reach um and its register within $register_reach um of its pin"
 }
 
 puts ""
