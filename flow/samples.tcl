@@ -51,10 +51,10 @@ proc sample_cells {block dbu} {
         if {![regexp {^(in|out)_(valid|data\[(\d+)\])$} $name -> side kind bit]} continue
         set is_input [expr {$side eq "in"}]
         set ends [net_neighbours [$bterm getNet] NULL [expr {!$is_input}]]
-        set buffer [[lindex $ends 0] getInst]
-        if {[llength $ends] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+        if {[llength $ends] != 1 || ![string match BUF* [[[[lindex $ends 0] getInst] getMaster] getName]]} {
             error "sample pin $name has no port buffer of its own"
         }
+        set buffer [[lindex $ends 0] getInst]
         set box [$bterm getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
         lappend cells [list $buffer $is_input $pin_x 0]
