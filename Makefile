@@ -40,7 +40,7 @@ FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/strip.tcl flow/scan_
                      flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pdn.tcl
 FLOORPLAN_SETTINGS := DESIGN_TOP DESIGN_MACROS CELL_VT CORE_UTILIZATION CORE_ASPECT CORE_WIDTH \
                       CORE_HEIGHT CORE_MARGIN REGION_WIDTHS LANE_GUIDES LANE_REGION_TYPE LANE_PATTERNS PORT_REGION_CLOCK PORT_REGION_UTILIZATION MACRO_HALO MACRO_PIN_CHANNEL \
-                      MACRO_BANK_UPPER MACRO_BANK_LOWER MACRO_RAW MACRO_CORRECTED MACRO_CORRECTED_OFFSET \
+                      MACRO_BANK_UPPER MACRO_BANK_LOWER MACRO_RAW MACRO_CORRECTED \
                       MACRO_TABLE TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V SIGNAL_LAYERS \
                       CLOCK_LAYERS PNR_DONT_USE PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH \
                       PDN_RAIL_VIA_COLUMNS PDN_RAIL_VIA_PITCH PDN_MACRO_HALO PDN_MACRO_M5_WIDTH PDN_MACRO_M5_PITCH \
@@ -59,7 +59,8 @@ $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
 # Global placement with scan stitching
-GLOBAL_SCRIPTS := flow/setup.tcl flow/strip.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/reports.tcl
+GLOBAL_SCRIPTS := flow/setup.tcl flow/strip.tcl flow/global_place.tcl flow/samples.tcl flow/scan_stitch.tcl \
+                  flow/reports.tcl
 GLOBAL_SETTINGS := PORT_BUFFER SCAN_CHAINS SCAN_OUT_GATE PLACE_DENSITY PLACE_SEED PNR_DONT_USE \
                    SIGNAL_LAYERS CLOCK_LAYERS
 
@@ -77,7 +78,7 @@ $(BUILD_DIR)/3_1_global.odb: $(STAMPS)/global.hash
 global: $(BUILD_DIR)/3_1_global.odb
 
 # Repair and detailed placement
-PLACE_SCRIPTS := flow/setup.tcl flow/strip.tcl flow/detail_place.tcl flow/reports.tcl
+PLACE_SCRIPTS := flow/setup.tcl flow/strip.tcl flow/detail_place.tcl flow/samples.tcl flow/reports.tcl
 PLACE_SETTINGS := PLACE_SEED PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS
 
 $(STAMPS)/place.hash: $(BUILD_DIR)/3_1_global.odb FORCE
@@ -149,13 +150,19 @@ CHECK_DEF ?= $(BUILD_DIR)/3_place.def
 check-floorplan:
 	tclsh scripts/check_floorplan.tcl $(CHECK_DEF) $(BUILD_DIR)/synth.v
 
+BROKEN_FAULTS := has orientation E|is on the south edge, not north|register-port register u_port.reg_rdata|register u_front0.raw_sample.* from in_data
+
 check-floorplan-fails: $(BUILD_DIR)/3_1_global.odb
 	tclsh scripts/break_layout.tcl $(BUILD_DIR)/3_1_global.def $(BUILD_DIR)/broken.def
-	@if tclsh scripts/check_floorplan.tcl $(BUILD_DIR)/broken.def $(BUILD_DIR)/synth.v; then \
-	    echo "FAIL: the floorplan check passed a layout with a rotated macro, a moved pin and a register-port register out of its region"; exit 1; \
-	else \
-	    echo "PASS: the floorplan check rejected the broken layout"; \
+	@if tclsh scripts/check_floorplan.tcl $(BUILD_DIR)/broken.def $(BUILD_DIR)/synth.v > $(BUILD_DIR)/broken_floorplan.log 2>&1; then \
+	    echo "FAIL: the floorplan check passed a layout with a rotated macro, a moved pin and two registers far from their pins"; exit 1; \
 	fi
+	@grep -E "FAIL|^Floorplan check" $(BUILD_DIR)/broken_floorplan.log
+	@echo '$(BROKEN_FAULTS)' | tr '|' '\n' | while read -r fault; do \
+	    grep -q -E "FAIL: .*$$fault" $(BUILD_DIR)/broken_floorplan.log \
+	        || { echo "FAIL: the floorplan check missed the planted fault '$$fault'"; exit 1; }; \
+	done
+	@echo "PASS: the floorplan check rejected the broken layout for each planted fault"
 
 # The flow checks' own demonstration: a database with overlapping macros and a cut supply
 # pin, read with constraints that leave the scan inputs free and name a missing register

@@ -6,6 +6,28 @@ source flow/strip.tcl
 # Buffer the ports
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
 
+# Hold each sample pin's port buffer and each data bit's register beside the pin. The
+# input registers also write the raw snapshot, and the output registers are fed by the
+# lanes, so the placer would otherwise pull them far from their pins.
+source flow/samples.tcl
+set held_location {}
+set sample_cells [sample_cells $block $dbu]
+foreach cell $sample_cells {
+    lassign $cell inst is_input pin_x row
+    set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+    set x [expr {$core_left + round(($pin_x - $width / 2 - $core_left) / $site_width) * $site_width}]
+    if {$is_input} {
+        set y [expr {$core_bottom + $row * $row_height}]
+    } else {
+        set y [expr {$core_top - ($row + 1) * $row_height}]
+    }
+    set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+    $inst setLocation {*}$location
+    $inst setPlacementStatus LOCKED
+    dict set held_location [$inst getName] $location
+}
+puts "Samples: [llength $sample_cells] port buffers and registers held at their pins"
+
 # Registers outside the register-port fence that drive logic inside it, found before
 # placement, which may buffer their outputs
 set held_names {}
@@ -38,7 +60,6 @@ global_placement -timing_driven -virtual_cts -density $::env(PLACE_DENSITY) \
 # crossing the placer sees no preference, so it drags the register file's read data and
 # acknowledge west with the port, and stretches their one-cycle paths from the read mux
 # instead of the crossing, which is bounded to a full period and has half of it to spare.
-set held_location {}
 foreach unit [lsort -unique [lmap name $held_names {lindex [split $name .] 0}]] {
     set xs {}
     set ys {}
