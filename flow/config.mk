@@ -21,10 +21,10 @@ export CELL_VT = $(SYNTH_VT)
 export CORE_UTILIZATION = 53
 export CORE_UTILIZATION_TOLERANCE = 1.0
 export CORE_ASPECT = 5
-# The outline frozen with the RTL: 53% starting utilization of the synthesized netlist
-# at DIFF_TAPS = 11 gave this core, and integration places against it.
-export CORE_WIDTH = 314.55
-export CORE_HEIGHT = 62.91
+# The outline of release 1.1: 53% starting utilization of its 53,765 synthesized cells
+# gives 227 rows of this width, and integration places against it.
+export CORE_WIDTH = 306.774
+export CORE_HEIGHT = 61.29
 export CORE_MARGIN = 1.08
 # Widths of the plan's regions west to east, scaled to the core: register port, lanes,
 # banks with the corrected snapshot, correlator with the units around it, and the timing
