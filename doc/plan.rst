@@ -108,7 +108,10 @@ stage  name                 work
 
 Here n = 4·W + k is the sample index of lane k of word W, and H = (DIFF_TAPS - 1)/2. The window
 gives each lane the samples y[n-H] to y[n+H], which for DIFF_TAPS up to 15 lie within two words on
-either side.
+either side. Each lane holds in its own registers only the 2H + 1 samples that its differentiator
+reads, and each of those registers loads from a copy of the same sample one word newer, so the
+copies beside the four lanes carry equal values and the traffic between them is register to
+register. Samples that no lane reads travel once, in a shared line.
 
 Differentiator
 ~~~~~~~~~~~~~~
@@ -202,6 +205,24 @@ A round therefore commits 108 periods of 128 cycles after its capture began. The
 waits until the commit word has left the pipeline, so with ``RUN`` set it begins at the boundary
 B + 13,952, and rounds repeat every 13,952 cycles while the input stays valid.
 
+Each unit of the estimator works only in its own windows of the round:
+
+=====================  ==============================================================
+unit                   cycles after B
+=====================  ==============================================================
+timing estimator       258 to 1,297
+spur correlator        1,298 to 9,585, products and weight updates in every pass
+level estimator        sums in pass 0 (1,298 to 2,333), gradient stages to 2,337, and
+                       the update at 9,586 to 9,593
+waveform synthesizer   9,594 to 13,701, or 0 to 4,107 after the boundary of an apply
+=====================  ==============================================================
+
+A failed capture moves every later window by the same whole number of periods, an apply runs
+alone before any round, and a core reset ends every window. The timing estimator, the correlator
+and the synthesizer therefore never work in the same cycle, but the level estimator's sums and
+gradient stages overlap the correlator's first two passes. A datapath shared by the correlator and
+the synthesizer saved 1,609 cells and was held out of release 1.1 for its mutant check (run R22).
+
 Capture
 ~~~~~~~
 
@@ -251,6 +272,11 @@ weighted least-squares design with its stopband from 0 to 0.78π and its passban
 
    f_0 … f_22 = 238, -410, 520, -475, 191, 379, -1223, 2256, -3337, 4288, -4941, 5173,
                 -4941, 4288, -3337, 2256, -1223, 379, 191, -475, 520, -410, 238
+
+The filter is built in direct form: a line of 20 samples, the two samples of each symmetric tap
+added before they are weighed, and two taps summed in each stage of a chain of six. Its output
+follows the formula on every cycle except the first 25 after a core reset, while the line fills,
+and no update reads those samples because a timing pass begins 258 cycles after its capture.
 
 Each gradient multiplies the filtered error by its reference u_q, the modulated derivative passed
 through the same high-pass filter. This is the filtered-reference LMS of "Adaptive Calibration of
@@ -487,76 +513,94 @@ Floorplan
 ---------
 
 The block is a 5:1 strip between the converter at the south and the down-converter at the north,
-at 53% starting utilization. The outline is derived below, from the first synthesis, under Sizes
-and margins.
+at 53% starting utilization. The outline is derived below, under Sizes and margins.
 
-From west to east the strip holds four regions:
+From west to east the strip holds five regions in the order of the data flow. The widths are
+shares of the core that the flow scales to the outline:
 
-============  =========  ===================================================================
-region        width      contents
-============  =========  ===================================================================
-register      ~15 µm     west pins, the register port's ``reg_clk`` registers with their reset
-                         synchroniser, fenced against the west edge
-datapath      ~110 µm    lanes 0 to 3 in quarters of ~27.5 µm; lane k's input pins south and
-                         output pins north over its own quarter
-bank column   ~19 µm     both waveform banks stacked against the north edge in R0, pins facing
-                         the lanes
-estimator     ~156 µm    raw snapshot and timing estimator, corrected snapshot with correlator
-                         and level estimator, register file and sequencer, table and
-                         synthesizer at the east end
-============  =========  ===================================================================
+=============  =========  ==================================================================
+region         width      contents
+=============  =========  ==================================================================
+register       ~4 µm      west pins, the register port's ``reg_clk`` registers with their reset
+                          synchroniser, fenced against the west edge
+datapath       ~82 µm     lanes 0 to 3 in quarters of ~20.5 µm; lane k's sample pins spread
+                          over its own quarter, inputs south and outputs north
+bank column    ~46 µm     both waveform banks stacked against the north edge, pins west to the
+                          lanes, and the corrected snapshot, pins east to the correlator
+spur           ~75 µm     correlator, level estimator, register file, sequencer and
+                          synthesizer, with the table at the east end, pins west
+timing         ~100 µm    timing estimator, with the raw snapshot flush against the east edge
+                          and turned so that its pins face the estimator
+=============  =========  ==================================================================
 
-The macros, the pins and the register-port fence are the only placements that the flow fixes.
-The other regions guide the floorplan's arithmetic and its density reports, and the placer keeps
-each unit where its data flow puts it, so units spread across the region edges (fenced lanes cost
-the update loops 60 to 200 ps, run R02). On the signed-off layout (run R14) the lanes fill the
-datapath region, and the timing estimator's registers take both ends of the strip, west of the lanes
-and at the east end.
+The macros, the pins, the register-port fence and the sample ports' buffers and registers are the
+placements that the flow fixes. The other regions guide the floorplan's arithmetic and its density
+reports, and the placer keeps each unit where its data flow puts it (fenced lanes cost the update
+loops 60 to 200 ps, run R02). The timing estimator stands in one block between the raw snapshot
+that it reads and the lanes whose timing coefficients it writes. Its coefficients reach the lanes
+through the commit registers in transit, and its update loops stay inside the block. The capture
+path from the lanes' input registers to the raw snapshot crosses the strip with more than 500 ps
+to spare.
 
-The register file stays in the estimator region, beside the state that its read mux gathers (about
-630 bits of coefficients, levels and weights). Only the port's ``reg_clk`` registers and the logic
-that feeds them are fenced into a strip against the west edge, sized for 40% utilization (about
-1.9 µm wide). The request's synchroniser into ``core_clk`` stays free, beside the register file
-that it strobes. The crossings between the port and the register file therefore span the strip,
-within their one-period bound. During global placement the register file's read data and
-acknowledge registers, which feed the fence, are held at the centre of the register file, because
-along a crossing the placer sees no preference and would otherwise drag them west with the port
-and stretch their one-cycle read path. The floorplan check reports the distance of every port
-register from its pin and fails when a register-port register lies outside the register region.
+The register file stays beside the state that its read mux gathers (about 630 bits of
+coefficients, levels and weights). Only the port's ``reg_clk`` registers and the logic that feeds
+them are fenced into a strip against the west edge, sized for 40% utilization (about 1.9 µm
+wide). The request's synchroniser into ``core_clk`` stays free, beside the register file that it
+strobes. The crossings between the port and the register file therefore span the strip, within
+their one-period bound. During global placement the register file's read data and acknowledge
+registers, which feed the fence, are held at the centre of the register file, because along a
+crossing the placer sees no preference and would otherwise drag them west with the port.
+
+Each lane's sample pins are spread evenly over its quarter, one bit to a slot. Every ``in_data``
+and ``out_data`` pin has a port buffer of its own within 5 µm of the pin and its register within
+10 µm, measured from the pin's centre to the cell's centre. The flow holds both in the rows at the
+pin through placement. 5 µm of wire adds under 1 fF to the pin's load, against 13.5 fF in release
+1.0, and 10 µm, half a lane quarter, keeps every bit's register over its own lane and adds a few
+ps against the 400 and 450 ps port budgets, so all bits of a word are captured and launched
+alike. ``in_valid`` and ``out_valid`` reach every lane, so they are held to no distance and are
+judged by their buffer trees instead. The floorplan check reports every port register's distance
+from its pin, each sample bit's buffer and register, and the valids' trees, and fails a
+register-port register outside the register region or a sample bit beyond its reach.
 
 Each 42 µm macro stands against the north edge with its pin edge facing the logic that reads it,
-which leaves an 18 µm band of rows beneath it. No macro is rotated by 90 degrees, because its M4
-pins would then run against the layer's direction. The lanes' cross traffic, the waveform read and
-the coefficient broadcast are registered in transit, so no single-cycle path spans the strip.
-Signals route on M1 to M7, and power on M8 and M9 with the block's supply pins on M9. Static IR
-drop stays within 3% on each rail, with 2.5 mW for each waveform bank and 1.5 mW for each other
-memory. SLVT cells are at most 35% of the cells.
+which leaves a band of rows beneath it. No macro is rotated by 90 degrees, because its M4 pins
+would then run against the layer's direction. The lanes' cross traffic, the waveform read and the
+coefficient broadcast are registered in transit, so no single-cycle path spans the strip. Signals
+route on M1 to M7. SLVT cells are at most 35% of the cells.
+
+Power grid
+~~~~~~~~~~
+
+Power is on M8 and M9, with the block's supply pins on M9. The M9 straps are 1.6 µm wide at a
+7.2 µm pitch, alternating VDD and VSS, and each M1 and M2 followpin rail rises to every M9 strap
+that crosses it by a via stack three cuts wide. M8 runs parallel to the rails and cannot reach
+them, so it is laid only over the macros: M5 straps over each macro join its M4 supply pins, and
+M8 straps at a 5.4 µm pitch carry their current to M9. No strap runs on M5 to M7 outside the
+macros. Static IR drop stays within 3% on each rail, with 2.5 mW for each waveform bank and
+1.5 mW for each other memory.
 
 Sizes and margins
 -----------------
 
-The outline follows from the synthesis at DIFF_TAPS = 11 with the filtered reference: 58,126 cells
-in 7,982.5 µm², plus macros of 2,478 µm² (two banks of 16.72 × 21.60 µm, two snapshots of
+The outline follows from the synthesis of release 1.1 at DIFF_TAPS = 11: 53,765 cells in
+7,485.8 µm², plus macros of 2,478 µm² (two banks of 16.72 × 21.60 µm, two snapshots of
 16.72 × 42.00 µm and the table of 8.36 × 42.00 µm). At 53% starting utilization that needs a core
-of 19,737 µm², which as a 5:1 strip on the row and site grid is 314.55 × 62.91 µm (19,788 µm²,
-52.86%). The die adds a margin of 1.08 µm on each side for the supply pins: 316.71 × 65.07 µm,
-20,608 µm².
+of 18,799 µm². The narrowest strip of whole rows that stays at or under 53% has 227 rows of
+0.27 µm, 306.774 × 61.29 µm (18,802 µm², 52.99%, an aspect of 5.005). The die adds a margin of
+1.08 µm on each side for the supply pins: 308.934 × 63.45 µm, 19,602 µm². Release 1.0's outline
+was 316.71 × 65.07 µm (20,608 µm²) for 58,126 cells.
 
-The 42 µm macros against the north edge leave a band of 20.9 µm of rows beneath them, enough for
-the estimator's logic to pass under them. The west edge takes 98 pins in 65.1 µm, which leaves
-about 0.66 µm, or thirteen M4 tracks, for each pin. The south edge carries 50 pins and the north
-edge 65, far below those edges' capacity, so the sample pins of each lane stay over its own
-quarter.
+The 42 µm macros against the north edge leave a band of 19.3 µm of rows beneath them, enough for
+the logic to pass under them. The west edge takes 98 pins in 63.5 µm, which leaves about 0.65 µm,
+or thirteen M4 tracks, for each pin. The south edge carries 50 pins and the north edge 65, far
+below those edges' capacity, so the sample pins of each lane stay over its own quarter.
 
 Every datapath port meets a register directly: an input arrives 400 ps after the clock at the
 input register, and an output leaves the output register with 450 ps of the period left to the
-down-converter. On the final layout at SS (run R14) the sample inputs pass with 347 ps
-(``in_valid``, which selects every lane's input register, with 135 ps) and the outputs with 309 ps
-of slack in the flow's timing, and 329 ps for the outputs in the sign-off timing. The memories'
-clock-to-output is 240 ps with the 10% derate, and every path out of a macro has a register stage
-to itself (the tightest, the raw snapshot into the timing estimator's serialiser). The update loops
-are one stage each, a three-operand add with the rounded leak and saturation, and pass with 64 ps
-at SS.
+down-converter. The memories' clock-to-output is 240 ps with the 10% derate, and every path out of
+a macro has a register stage to itself (the tightest, the raw snapshot into the timing
+estimator's serialiser). The update loops are one stage each, a three-operand add with the
+rounded leak and saturation. The sign-off figures of the release are in the README.
 
 The design is one flat level, so no timing across a hierarchy of hardened blocks applies: the
 sign-off command times the whole flat layout, and its levels check has no hardened block to judge.
@@ -576,6 +620,14 @@ core 314.55 × 62.91 µm (19,788 µm²) at 52.86% starting utilization. The spec
 carry it as a die area of at most 20,609 µm², and the flow sets the core to these dimensions
 (``CORE_WIDTH`` and ``CORE_HEIGHT``) rather than deriving it from each synthesis. Release 1.0
 (commit 10bcb11) is built from this RTL and outline.
+
+Release 1.1 recovers area at the same function (runs R17 to R22, ``runs/r11_area_recovery.rst``).
+The reason is the requirement's size of about 50,000 cells against release 1.0's 58,126. The RTL
+changed in two places, the window's lane copies and the high-pass filter's form, and synthesis
+runs at a higher effort. Neither the testbench, the model nor the cases changed, and the output is
+bit-exact with the model as before. The outline was derived again from the new synthesis
+(53,765 cells) and is frozen with it: die 308.934 × 63.45 µm (19,602 µm²), core
+306.774 × 61.29 µm, held by the flow as before. The die-area limit of 20,609 µm² still holds.
 
 Memories
 --------
