@@ -6,8 +6,10 @@ the down-converter, with its own clock trees, power grid and scan chains. These 
 the chip's top-level owner, what the block expects around it and what its views carry. The ports
 and registers are in the ADCCAL interface, and the behaviour in the ADCCAL specification.
 
-Every figure below comes from release 1.0, whose layout is the one of run R14 (``runs/runs.rst``).
-The sign-off figures are R14's, and the view figures come from ``make handoff`` on that layout.
+Every figure below comes from release 1.1, whose layout is the one of run R24 (see Runs), built
+from commit 9ccfc4e. The sign-off figures are R24's, the view figures come from ``make handoff`` on
+that layout, and the sample-pin, port-register and scan figures come from the project's own checks
+on the same layout. Release 1.0's notes, for the layout of run R14, are in its commit 10bcb11.
 
 Hand-off set
 ------------
@@ -44,13 +46,22 @@ corner without changing the netlist.
 Outline and pins
 ----------------
 
-The abstract is 316.71 × 65.07 µm (20,608 µm²). Place it with its south edge facing the converter
-and its north edge facing the down-converter, unrotated (R0), since a mirrored block would reverse
-the lanes' order along the edges. Lane k
-of ``in_data`` enters over the k-th quarter of the datapath region, and lane k of ``out_data``
-leaves over the same quarter, so the converter's and the down-converter's lanes line up with the
-block's without crossing. ``core_clk`` enters at the middle of the south edge. The register port,
-its clock, the resets and the scan pins are on the west edge. The east edge has no pins.
+The abstract is 308.934 × 63.45 µm (19,602 µm²), around a core of 306.774 × 61.29 µm. The strip is
+laid out in the order of the data flow, from west to east: the register port's fence, lanes 0 to
+3, the bank column with both waveform banks and the corrected snapshot, the spur region with the
+correlator, level estimator, register file, sequencer, synthesizer and the table, and the timing
+estimator with the raw snapshot against the east edge.
+
+Place the block with its south edge facing the converter and its north edge facing the
+down-converter, unrotated (R0), since a mirrored block would reverse the lanes' order along the
+edges. Lane k of ``in_data`` enters over the k-th quarter of the datapath region, and lane k of
+``out_data`` leaves over the same quarter, so the converter's and the down-converter's lanes line
+up with the block's without crossing. Every ``in_data`` and ``out_data`` pin has its port buffer
+within 5 µm and its register within 10 µm of the pin (ADCCAL specification, Floorplan). In the
+layout of run R24 the farthest port buffer is 1.60 µm from its pin on ``in_data`` and 1.81 µm on
+``out_data``, and the farthest register 2.05 µm and 2.76 µm. ``core_clk`` enters at the middle of
+the south edge. The register port, its clock, the resets and the scan pins are on the west edge.
+The east edge has no pins.
 
 The tables in this section and under Port timing are written by ``scripts/view_figures.py`` from
 the hand-off set.
@@ -58,49 +69,58 @@ the hand-off set.
 =====  ====  ======  =======  ======  =================  ==========================
 edge   pins  inputs  outputs  layer   span (µm)          pin shape (µm)
 =====  ====  ======  =======  ======  =================  ==========================
-west   98    57      41       M4      17.424 .. 48.744   0.084 × 0.024
-south  50    50      0        M5      43.44 .. 158.376   0.024 × 0.084 (``core_clk``
+west   98    57      41       M4      17.616 .. 49.128   0.084 × 0.024
+south  50    50      0        M5      6.864 .. 154.488   0.024 × 0.084 (``core_clk``
                                                          0.024 × 0.5)
-north  65    0       65       M5      43.056 .. 131.112  0.024 × 0.084
+north  65    0       65       M5      6.72 .. 85.416     0.024 × 0.084
 =====  ====  ======  =======  ======  =================  ==========================
 
 Spans run along the edge, y on the west edge and x on the south and north edges. No pin shape
 reaches past the outline.
 
-The block routes signals on M2 to M7 and its power grid on M5 to M9, so the top's signals route
-around it. Keep the top's cells 2 µm clear of the outline (the halo that the block keeps around its
-own macros), so that the top's wires can reach the M4 and M5 pins.
+The block routes signals on M2 to M7 and its power grid on M9, with M5 and M8 straps only over
+the macros, so the top's signals route around it. Keep the top's cells 2 µm clear of the outline
+(the halo that the block keeps around its own macros), so that the top's wires can reach the M4 and
+M5 pins.
 
 Power
 -----
 
-VDD and VSS are each 15 straps on M9, 1.6 µm wide at a 21.6 µm pitch, running the height of the
-block (y from 1.071 to 63.999 µm). Connect the top's grid to them on M9 or above.
+VDD has 42 straps and VSS 43 straps on M9, 1.6 µm wide at a 7.2 µm pitch for each net, alternating
+between the two nets and running the height of the core (y from 1.04 to 62.41 µm). They are the
+block's supply pins. Connect the top's grid to them on M9 or above. Inside the block every M1 and
+M2 followpin rail rises to each M9 strap by a via stack, and no strap runs on M5 to M8 outside the
+macros.
 
 The specification allows 3% of static IR drop on each rail for the whole path from the chip's
-supply to the cells. Fed at its own M9 straps as ideal sources, the block drops 1.12% on VDD and 1.13% on VSS (run R14,
-with the workload's activity and 2.5 mW for each waveform bank and 1.5 mW for each other memory).
-The block takes 1.5% of the budget, which leaves 1.5% on each rail for the chip's grid down to the
-block's straps.
+supply to the cells. Fed at its own M9 straps as ideal sources, the block drops 0.69% (4.81 mV) on
+VDD and 0.77% (5.4 mV) on VSS, both worst at the waveform bank ``u_wave/u_bank1`` (run R24, with
+the workload's activity and 2.5 mW for each waveform bank and 1.5 mW for each other memory). That
+leaves 2.31% on VDD and 2.23% on VSS for the chip's grid down to the block's straps.
 
-The workload run gives an estimated 40.8 mW at TT (23.6 mW of it in the memories,
-whose power is what their Liberty and the specification's figures state, so it is an estimate).
+The workload run gives an estimated 39.81 mW at TT (23.64 mW of it in the memories, whose power is
+what their Liberty and the specification's figures state, so it is an estimate).
 
 Clocks
 ------
 
 ``core_clk`` is the converter's word clock at 1.0 GHz, and ``reg_clk`` the register-port clock at
 100 MHz, asynchronous to it. Both must run while their resets are held. The trees are built in the
-block. The sign-off timing measures the mean insertion delay at the registers below, and a skew of
-17.9 ps across ``core_clk``'s registers at SS. The project's port-register check gives the range
-at the registers that meet the ports (run R14):
+block. The sign-off timing measures the mean insertion delay at the registers below, a skew of
+25.7 ps across ``core_clk``'s registers at SS and a worst clock slew of 25.0 ps at TT (run R24).
+The project's port-register check on R24's layout gives the range at the registers that meet the
+ports. Their skew is 6.9 ps (SS) and 5.9 ps (FF) on ``core_clk`` and 0.8 ps on ``reg_clk``.
 
 ==========  =========  =========  =========================  =========================
 clock       mean, SS   mean, FF   port registers, SS         port registers, FF
 ==========  =========  =========  =========================  =========================
-core_clk    224.1 ps   140.6 ps   235.5 to 246.6 ps          147.3 to 152.6 ps
-reg_clk     64.0 ps    39.5 ps    69.2 to 70.1 ps            42.2 to 43.1 ps
+core_clk    203.1 ps   123.3 ps   212.3 to 219.3 ps          128.3 to 134.2 ps
+reg_clk     59.5 ps    36.7 ps    64.6 to 65.4 ps            39.3 to 40.1 ps
 ==========  =========  =========  =========================  =========================
+
+That check times the routed layout in a separate run, and its ranges sit above the sign-off
+means, so compare them only with each other. The sign-off's port-skew check puts every port
+register of ``core_clk`` within 4.0 ps of the mean in the table at SS and 2.9 ps at FF.
 
 The models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, at each
 table's first point:
@@ -108,10 +128,10 @@ table's first point:
 ========  ======  ======  ======  ======  ======
 clock     corner  edge    early   late    spread
 ========  ======  ======  ======  ======  ======
-core_clk  SS      rise    200.14  246.05  45.91
-reg_clk   SS      rise    49.20   53.24   4.04
-core_clk  FF      rise    124.88  154.31  29.43
-reg_clk   FF      rise    32.19   34.88   2.69
+core_clk  SS      rise    177.03  235.21  58.18
+reg_clk   SS      rise    47.28   50.98   3.70
+core_clk  FF      rise    106.74  143.23  36.49
+reg_clk   FF      rise    30.53   33.01   2.48
 ========  ======  ======  ======  ======  ======
 
 Balance the top's converter and down-converter clocks to this latency, or add the hold delay that
@@ -122,35 +142,38 @@ Port timing
 
 The port budgets of the block's constraints are 400 ps of input delay and 450 ps of output delay
 on the sample ports, and 5 ns each way on the register port, all counted from the clock arrival at
-the register nearest the mean of the tree. In the final layout the block meets them with
-347 (``in_valid`` 135) ps on the sample inputs and 309 (329 in the sign-off timing) ps on the outputs at SS (run R14). The models
-carry the following requirements and clock-to-output times, in ps at each table's first point (no
-transition and the pin's own load), the worst port of each group. A setup or hold requirement
-counts from the clock pin's edge, so it includes the insertion delay above.
+the register nearest the mean of the tree. In the sign-off timing of run R24 at SS the block meets
+them with 138.9 ps on ``in_valid``, 351.4 ps on ``out_data`` and 372.9 ps on ``out_valid``. The
+sign-off lists each register by its worst path, and the worst setup path into every ``in_data``
+register starts at ``in_valid``, so it gives no setup slack for ``in_data`` itself.
+
+The models carry the following requirements and clock-to-output times, in ps at each table's first
+point (no transition and the pin's own load), the worst port of each group. A setup or hold
+requirement counts from the clock pin's edge, so it includes the insertion delay above.
 
 ==========  ======  ============  ===========  ============  ===========
 inputs      clock   setup at SS   hold at SS   setup at FF   hold at FF
 ==========  ======  ============  ===========  ============  ===========
-in_data     core    -14.41        153.01       -35.08        102.53
-in_valid    core    189.63        81.02        72.54         74.01
-reg_*       reg     367.67        6.27         178.22        14.04
-scan_in     both    42.55         92.70        14.58         85.97
-resets      both    41.12         none         14.11         none
+in_data     core    24.49         66.71        -14.91        65.52
+in_valid    core    221.29        35.94        93.92         35.80
+reg_*       reg     354.47        8.56         165.64        13.98
+scan_in     both    43.33         116.20       14.96         88.40
+resets      both    42.04         none         14.88         none
 ==========  ======  ============  ===========  ============  ===========
 
 ===========  ======  ================  ================
 outputs      clock   late / early, SS  late / early, FF
 ===========  ======  ================  ================
-out_data     core    364.49 / 320.99   204.89 / 186.16
-out_valid    core    344.23 / 323.94   197.24 / 187.68
-reg_*        reg     224.60 / 173.98   112.94 / 91.70
-scan_out     both    437.72 / 190.03   244.89 / 101.83
+out_data     core    333.42 / 303.21   187.07 / 171.33
+out_valid    core    314.51 / 295.76   181.86 / 172.81
+reg_*        reg     217.98 / 172.28   109.12 / 90.17
+scan_out     both    390.79 / 189.05   212.69 / 100.73
 ===========  ======  ================  ================
 
 The scan ports' figures come from the shift models. The functional constraints cut hold on the
-resets, so the functional models carry no hold check there. The input pins' capacitance is 0.76
-to 13.5 fF on ``in_data``, 2.3 fF on ``in_valid``, 0.87 to 5.6 fF on the register port and 3.8 to
-4.0 fF on the resets.
+resets, so the functional models carry no hold check there. At SS the input pins' capacitance is
+0.6016 to 0.6451 fF on ``in_data``, 0.6147 fF on ``in_valid``, 0.9152 to 4.9351 fF on the register
+port, 1.6715 to 5.3877 fF on the resets and 1.2601 to 6.4169 fF on ``scan_in``.
 
 Timing models
 -------------
@@ -163,13 +186,14 @@ arcs against the clock pins, and the clock tree's insertion delay.
 The setup and hold arcs already hold the block's derates. The clock-to-output arcs do not, so time
 the instance with the same ``set_timing_derate -early 0.95 -late 1.05`` as the block. Without it,
 the setup and the hold slack of every output come out about 5% of the clock-to-output delay too
-large (18 ps on ``out_valid`` at SS).
+large.
 
 The kit has one set of extraction rules, and the sign-off timing extracts the layout once and uses
 that SPEF at SS, TT and FF. ``adccal.spef`` is extracted the same way and matches the sign-off's
 SPEF line for line apart from its date, coupling capacitances included. The timing models are
-written from this SPEF. 125 drivers carry no parasitics, all outputs that connect to nothing: 109
-adder outputs and the raw snapshot's 16 unused read-data bits.
+written from this SPEF. The project's timing checks find 129 of 63,063 nets without parasitics,
+and the sign-off finds parasitics on every one of the 62,932 nets that have a load, so the nets
+without parasitics drive nothing.
 
 The port delays in the block's constraints count from the clock arrival at the register nearest
 the mean of the tree, named by ``-reference_pin``. That register differs from corner to corner, so
@@ -182,16 +206,17 @@ What the views leave out or estimate
   models, is timed with that view and a 10% derate, so treat those figures as estimates.
 - The kit's fakeram macros have no layout, so the GDS holds them as empty cells. Fill them from
   the macro library's GDS.
-- A model pin is one lumped capacitance. Some ``in_data`` pins reach their port buffer over a long
-  wire (up to 13.5 fF), and a driver that sees that load without the wire's resistance is slower
-  than it is in the flat block. With a ``BUFx4`` at each input, as the block's constraints assume,
-  the models read up to 6.0 ps more hold slack and 6.8 ps less setup slack
-  than flat timing on ``in_data`` at SS. Keep 6 ps of hold margin there at the top,
-  or time those paths flat with the netlist and SPEF.
+- A model pin is one lumped capacitance. Every ``in_data`` pin meets its port buffer within
+  1.60 µm, so that capacitance is at most 0.6451 fF at SS and the wire behind it is short. With a
+  ``BUFx4`` at each input, as the block's constraints assume, the models read 0.83 ps less hold
+  slack and at most 0.58 ps more setup slack than flat timing on ``in_data`` at SS. The models are
+  therefore not optimistic in hold there, and release 1.0's advice of 6 ps of extra hold margin no
+  longer applies.
 - In functional mode the resets are bound from the pin to the first synchroniser stage by a
   1,000 ps maximum delay that ignores clock latency. A Liberty check counts from the clock pin, so
-  the models give the reset pins about 200 ps (SS) and 120 ps (FF) more setup slack than that bound
-  has. The flat block meets the bound with over 800 ps to spare.
+  with ideal edges the models give ``core_rst_n`` 179.47 ps (SS) and 110.27 ps (FF) more setup
+  slack than that bound has. The flat block meets the bound at SS with 589.8 ps to spare on
+  ``core_rst_n`` and 830.4 ps on ``reg_rst_n`` (run R24).
 - ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no model times them.
   Keep them static at the top, as the interface requires.
 - The layout tool leaves path exceptions with ``-through`` or ``-to`` out of a model. The block's
@@ -215,8 +240,8 @@ row. A difference over 5 ps fails, as does a missing or unreadable report, a por
 the block and no arc in the model or the reverse, and a port that no mode times. The bound stays
 inside the 8 ps hold uncertainty of both clocks and is a tenth of the fault that
 ``make check-timing-models-fails`` plants (50 ps on the late clock-to-output arc of ``out_valid`` in
-the SS model, which the check sees as 52.8 ps). A third run with the constraints' ``BUFx4`` port
-drivers is reported without a bound.
+the SS model). A third run with the constraints' ``BUFx4`` port drivers is reported without a
+bound.
 
 The table gives the largest difference in each port group as setup / hold, model minus flat in ps,
 over both modes. A positive figure is optimism of the model. The scan ports are timed in shift mode
@@ -226,14 +251,14 @@ judged.
 ============  ==============  ==============  ==============  ==============
 group         edges, SS       edges, FF       50 ps, SS       50 ps, FF
 ============  ==============  ==============  ==============  ==============
-in_data       +0.00 / +0.00   +0.01 / +0.00   +4.45 / -0.66   +4.20 / -0.42
-in_valid      +0.00 / +0.00   +0.00 / +0.00   +0.15 / +0.02   +0.15 / +0.01
-out_data      -0.35 / -0.33   -0.31 / -0.18   -0.30 / -0.37   -0.28 / -0.20
-out_valid     -0.31 / -0.23   -0.25 / -0.12   -0.26 / -0.26   -0.21 / -0.15
-reg inputs    +0.01 / +0.00   -0.01 / +0.00   +0.72 / +0.06   +0.74 / +0.04
-reg outputs   -0.27 / -0.13   -0.10 / -0.03   -0.22 / -0.18   -0.06 / -0.07
-scan          -0.26 / -0.20   -0.38 / -0.08   +1.36 / -0.23   +1.34 / -0.11
-resets        +0.00 / +0.00   -0.01 / +0.00   +0.85 / -0.06   +0.85 / -0.04
+in_data       +0.01 / +0.00   +0.01 / +0.00   -0.05 / +0.08   -0.02 / +0.06
+in_valid      +0.00 / +0.00   +0.00 / +0.00   -0.04 / +0.08   -0.01 / +0.06
+out_data      -0.57 / +0.01   -0.26 / +0.01   -0.49 / -0.06   -0.21 / -0.04
+out_valid     -0.28 / +0.01   -0.22 / +0.00   -0.20 / -0.05   -0.16 / -0.04
+reg inputs    +0.01 / +0.00   -0.01 / +0.00   +0.54 / +0.05   +0.52 / +0.03
+reg outputs   -0.17 / -0.07   -0.18 / -0.03   -0.12 / -0.11   -0.16 / -0.06
+scan          -0.37 / -0.17   -0.36 / -0.13   +1.21 / -0.23   +1.21 / -0.17
+resets        +0.01 / +0.00   +0.00 / +0.00   +0.56 / +0.06   +0.55 / +0.04
 ============  ==============  ==============  ==============  ==============
 
 With the constraints' port drivers, not judged:
@@ -241,17 +266,21 @@ With the constraints' port drivers, not judged:
 ============  ==============  ==============
 group         SS              FF
 ============  ==============  ==============
-in_data       -6.80 / +5.98   -4.22 / +3.99
-in_valid      +0.02 / -0.17   +0.06 / -0.19
-out_data      -0.75 / +0.33   -0.64 / +0.23
-out_valid     -0.72 / +0.10   -0.58 / +0.11
-reg inputs    -0.67 / -0.53   -0.47 / -0.45
-reg outputs   -0.70 / +0.36   -0.58 / +0.36
-scan          -1.71 / +1.26   -1.24 / +1.02
-resets        -0.78 / +0.52   -0.68 / +0.41
+in_data       +0.58 / -0.83   +0.49 / -0.62
+in_valid      +0.56 / -0.83   +0.48 / -0.61
+out_data      -1.25 / +0.48   -0.79 / +0.42
+out_valid     -0.97 / +0.47   -0.74 / +0.42
+reg inputs    -0.45 / -0.42   -0.37 / -0.31
+reg outputs   -0.53 / +0.31   -0.46 / +0.18
+scan          -1.28 / +0.91   -1.03 / +0.83
+resets        -0.51 / -0.63   -0.39 / -0.47
 ============  ==============  ==============
 
-The largest judged difference is +4.45 ps, on ``in_data[16]`` at SS with 50 ps transitions. It comes from the long input wires behind the lumped pin capacitance, the same cause as the figures with drivers. All register-port differences stay under 1 ps.
+The largest judged difference is +1.21 ps, on ``scan_in[0]`` in shift mode with 50 ps transitions,
+at SS and at FF. Every other judged difference stays under 0.6 ps. With the port drivers every
+group stays within 1.28 ps of flat timing, apart from the resets' functional-mode bound, and
+``in_data`` no longer shows the hold optimism of release 1.0, because each sample pin now meets its
+buffer at the pin.
 
 Resets
 ------
@@ -264,11 +293,12 @@ Test
 ----
 
 Scan is full, with eight chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``core_clk``
-and chain 7 on ``reg_clk``. Chain lengths are 1,278 flip-flops for each core chain and 85 for the
-register-port chain. Raise ``test_mode`` and ``scan_en`` to shift, with both clocks at 10 ns. The
-scan flip-flops have only an inverted output, so a chain may invert its data, as
-``scripts/scan_chains.py`` reports for each chain. With ``test_mode`` low every ``scan_out`` is held
-low.
+and chain 7 on ``reg_clk``. In R24's layout chain 0 holds 1,180 flip-flops, chains 1 to 6 hold
+1,181 each and the register-port chain 85, which makes 8,351 in all. Raise ``test_mode`` and
+``scan_en`` to shift, with both clocks at 10 ns. The scan flip-flops have only an inverted output,
+so a chain may invert its data, as ``scripts/scan_chains.py`` reports for each chain. Chain 0
+passes its data in phase and the other seven invert it. With ``test_mode`` low every ``scan_out``
+is held low.
 
 Latency
 -------

@@ -1,7 +1,7 @@
 R15 and R16: release 1.0
 ========================
 
-Release 1.0 is the commit tagged ``v1.0`` (10bcb11). Its layout inputs are those of commit 2843488,
+Release 1.0 is commit 10bcb11. Its layout inputs are those of commit 2843488,
 on which R14 signed off and recorded its figures, so the released layout is R14's.
 
 Release bars
@@ -36,7 +36,8 @@ placed cells and a die of 20,608 µm².
 Fresh clone
 -----------
 
-R16 ran ``make signoff`` on a fresh clone of ``v1.0`` with an empty build folder and four threads.
+R16 ran ``make signoff`` on a fresh clone of commit 10bcb11 with an empty build folder and four
+threads.
 It rebuilt every stage to GDS, and the final DEF was byte for byte the one of R14. The sign-off
 command gave SIGNOFF PASS with 28 checks passed, the record check among them (18 of 18 figures equal
 to ``runs/signoff.csv``), and every own check passed, in 57 minutes while R15 and a CI run shared

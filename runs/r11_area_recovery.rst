@@ -46,7 +46,8 @@ R19, window
 R20, differentiator products (dropped)
   Trimming the product registers to the bits that can change (the taps' low zero bits and the
   unused sign bits) saved 65 flip-flops but gave 337 more cells, because the synthesizer then
-  built the products with other adders. The registers stay at 31 bits.
+  built the products with other adders. The registers stay at 31 bits, and the edit, made on
+  top of R19, was not committed.
 
 R21, high-pass filter
   The estimator's filter was in transposed form, with 21 partial sums and 12 product registers

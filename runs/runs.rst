@@ -25,6 +25,14 @@ R13    7e8b538   sign-off, port fence        +31.4 ps          0     +8.8 ps  0 
 R14    7e8b538   sign-off, --record          +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r08_port_fence.rst
 R15    7e8b538   sign-off, --release         +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r09_release.rst
 R16    7e8b538   sign-off, clean checkout    +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r09_release.rst
+R17    7e8b538   synthesis, unit table       —                 —     —        —         —    58,126  7,983   r10_unit_table.rst
+R18    7e8b538   synthesis, effort high      -38.0 ps (place)  -56   +34 ps   —         —    54,775  7,762   r11_area_recovery.rst
+R19    4c15700   synthesis, window           —                 —     —        —         —    54,563  —       r11_area_recovery.rst
+R20    —         synthesis, diff. products   —                 —     —        —         —    54,900  —       r11_area_recovery.rst
+R21    2b8ba5c   synthesis, high-pass form   —                 —     —        —         —    53,765  7,486   r11_area_recovery.rst
+R22    41b08aa   synthesis, shared products  —                 —     —        —         —    52,156  7,236   r11_area_recovery.rst
+R23    2b8ba5c   sign-off, release 1.1       +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
+R24    2b8ba5c   sign-off, --record          +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
 =====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -48,9 +56,15 @@ and the outline held at the frozen core. R14 ran ``make signoff`` with ``--recor
 its figures written to ``runs/signoff.csv``, and every own check passing.
 
 R15 ran the sign-off command's release bars on R14's layout, which is the layout of release 1.0
-(tag ``v1.0``, commit 10bcb11): SIGNOFF PASS with the record check passing. R16 ran ``make signoff``
-on a fresh clone of ``v1.0`` with an empty build folder and four threads: it rebuilt R14's final
+(commit 10bcb11): SIGNOFF PASS with the record check passing. R16 ran ``make signoff``
+on a fresh clone of 10bcb11 with an empty build folder and four threads: it rebuilt R14's final
 DEF byte for byte and gave SIGNOFF PASS with the record check passing, and every own check passed.
+
+R17 to R22 synthesized release 1.0's RTL and each area change (cells and cell area of the
+synthesized netlist; R18's timing is from detailed placement). R23 ran the sign-off command and the
+own checks on release 1.1's first layout in the new outline, and R24 ran it with ``--record`` on
+the same layout at commit 9ccfc4e: SIGNOFF PASS with the die-area goal met. Their overflow column
+counts the gcell edges left over capacity at the end of global routing.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
