@@ -91,3 +91,45 @@ Noted and not checked
   others without reporting it alone.
 - The update-loop figure is the project's own check on the final layout; the sign-off reports the
   worst setup path of each corner only.
+
+Release bars
+------------
+
+Release 1.1 is commit 5d77b90. Its layout inputs are those of commit 9ccfc4e, on which R24 signed
+off and recorded its figures, so the released layout is R24's. R25 ran ``signoff run --release``
+on that layout at eight threads, in 28 minutes while other runs shared the machine: SIGNOFF PASS
+with 29 checks passed, the record check among them (18 of 18 figures within 2% of
+``runs/signoff.csv``). Nothing was open, and no check was left out.
+
+.. code-block:: text
+
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS adccal: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its notes state what the sign-off command leaves out or estimates, as for release 1.0:
+
+- Paths that touch the memories use their typical-only views, and the memories are black boxes
+  taken as their LEF pins. Their power is the specification's figure, so power and IR drop are
+  estimates.
+- ASAP7 has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device
+  was extracted.
+- The DRC deck ran on 44 of the die's 217 windows. 28,722 markers in 14 rules that stock blocks
+  also break were not judged.
+- The ``rtl`` check rests 2,203 of 25,492 compare points on 20,000 random cycles.
+
+Fresh clone
+-----------
+
+R26 ran ``make signoff`` on a fresh clone of commit 5d77b90 with an empty build folder and four
+threads, in about an hour while R25 and a CI run shared the machine. It rebuilt every stage to
+GDS, and the final DEF was byte for byte the one of R24. The sign-off command gave SIGNOFF PASS
+with 28 checks passed, the record check among them (18 of 18), and every own check passed. The
+lock check was not applicable outside the project's own checkout.
+
+``make handoff`` in the clone then passed its timing-model check and wrote a manifest that names
+the release commit and a clean tree. Every file hashes the same as the set written from R24's
+layout in the working checkout, except the GDS, which has the same size and differs in the time
+stamps of its headers.
+
+``.ci/run`` on a clean clone of 5d77b90 with an empty ``HOME`` passed in 20 minutes.

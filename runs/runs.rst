@@ -33,6 +33,8 @@ R21    2b8ba5c   synthesis, high-pass form   —                 —     —    
 R22    41b08aa   synthesis, shared products  —                 —     —        —         —    52,156  7,236   r11_area_recovery.rst
 R23    2b8ba5c   sign-off, release 1.1       +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
 R24    2b8ba5c   sign-off, --record          +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
+R25    2b8ba5c   sign-off, --release         +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
+R26    2b8ba5c   sign-off, clean checkout    +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
 =====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -64,7 +66,11 @@ R17 to R22 synthesized release 1.0's RTL and each area change (cells and cell ar
 synthesized netlist; R18's timing is from detailed placement). R23 ran the sign-off command and the
 own checks on release 1.1's first layout in the new outline, and R24 ran it with ``--record`` on
 the same layout at commit 9ccfc4e: SIGNOFF PASS with the die-area goal met. Their overflow column
-counts the gcell edges left over capacity at the end of global routing.
+counts the gcell edges left over capacity at the end of global routing. R25 ran the release bars
+on R24's layout, which is the layout of release 1.1 (commit 5d77b90): SIGNOFF PASS with the record
+check passing. R26 ran ``make signoff`` on a fresh clone of 5d77b90 with an empty build folder and
+four threads: it rebuilt R24's final DEF byte for byte and gave SIGNOFF PASS with the record check
+passing, and every own check passed.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
