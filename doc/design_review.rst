@@ -118,30 +118,31 @@ DR-19  low       Hold at FF was met by 7.9 ps, on a scan input   Kept above zero
                                                                  uncertainty: +8.4 ps in R14, on a
                                                                  scan input of the timing
                                                                  estimator.
-DR-20  medium    Sharing operators between phases: the level    Sharing is limited to units whose    the specification's
-                 estimator forms its sums in spur pass 0 and     windows are disjoint in every case   unit windows, run
-                 its gradient stages run to cycle 2,337, past    (timing estimator, correlator,       R22 (assertions
-                 the start of pass 1, so its operators can't     synthesizer), with an assertion on   seen failing), the
-                 serve the correlator.                           each shared select. The correlator   bench bit-exact
+DR-20  medium    Sharing operators between phases: the level     Sharing is limited to units whose    the specification's
+                 estimator forms its sums in spur pass 0 and     windows are disjoint in every case   unit windows, run R22
+                 its gradient stages run to cycle 2,337, past    (timing estimator, correlator,       (assertions seen
+                 the start of pass 1, so its operators can't     synthesizer), with an assertion on   failing), the bench
+                 serve the correlator.                           each shared select. The correlator   bit-exact
                                                                  and synthesizer's shared products
                                                                  passed the bench and equivalence
                                                                  but were held out of release 1.1
                                                                  for their mutant draw.
 DR-21  medium    Spare cells would break the scan, structure     None are added: every cell of the    sign-off structure,
-                 and equivalence checks and the requirement      netlist comes from the RTL, the      equiv and rtl
-                 that every cell serves the function.            scan stitching, the clock trees      checks and the scan
-                                                                 and the repairs.                     shift check, R24
-DR-22  medium    Area changes to the RTL can lose mutant         The mutant check runs on each RTL    mutant check on
-                 detection below the bar.                        change before the next builds on     each change (R19,
-                                                                 it. Survivors are answered with      R21, R22), in CI
-                                                                 stimulus in the existing runs; an    and in R24
-                                                                 unobservable one holds its change
-                                                                 out (R22).
+                 and equivalence checks and the requirement      netlist comes from the RTL, the      equiv and rtl checks
+                 that every cell serves the function.            scan stitching, the clock trees and  and the scan shift
+                                                                 the repairs.                         check, R24
+DR-22  medium    Area changes to the RTL can lose mutant         The mutant check runs on each RTL    mutant check on each
+                 detection below the bar.                        change before the next builds on     change (R19, R21,
+                                                                 it. Survivors are answered with      R22), in CI and in
+                                                                 stimulus in the existing runs, and   R24
+                                                                 a change with an unobservable
+                                                                 survivor below the bar is held out
+                                                                 (R22).
 DR-23  medium    Sample input registers lay up to 158 µm from    Each sample bit's port buffer is     floorplan check (CI
-                 their pins, with up to 13.5 fF of wire before   held within 5 µm of its pin and      at global placement,
-                 the port buffer.                                its register within 10 µm. The       own checks on the
-                                                                 valids, which reach every lane,      final layout, the
-                                                                 are judged by their buffer trees.    broken layout), R24
+                 their pins, with up to 13.5 fF of wire before   held within 5 µm of its pin and its  at global placement,
+                 the port buffer.                                register within 10 µm. The valids,   own checks on the
+                                                                 which reach every lane, are judged   final layout, the
+                                                                 by their buffer trees.               broken layout), R24
 DR-24  medium    Release 1.0's grid laid core-wide straps on     The straps are on M9, with M8 only   sign-off routing,
                  M5, M6 and M7, against the requirement of       over the macros. The rails rise to   grid and ir checks,
                  power on M8 and M9.                             M9 by via stacks, and the macros'    R24

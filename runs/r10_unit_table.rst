@@ -55,22 +55,22 @@ Largest operators
 ``scripts/rtl_operators.py`` elaborates the RTL and lists its operators with the widths that
 remain after width reduction. The largest, with the number of copies:
 
-==========================  ================================  ==============  ======
-unit                        operator                          widths          copies
-==========================  ================================  ==============  ======
-differentiators (5)         constant multipliers, h_1 to h_5  17 × 11 to 14   25
-differentiators (5)         tap sums                          up to 32 bits   25
-differentiators (5)         pre-subtracts                     16 − 16         25
-high-pass filter            constant multipliers, f_0 to f_11 16 × 8 to 14    12
-high-pass filter            partial sums (transposed form)    up to 32 bits   21
-timing estimator            reference constant multipliers    18-19 × 8 to 14 18
-timing estimator            gradient multipliers (halves)     8-9 × 19        6
-timing correction (4)       timing products (halves)          8-9 × 18        8
-front ends (4)              gain products (halves)            8-9 × 16        8
-waveform synthesizer        table products (halves)           24 × 8-9        4
-spur correlator             table products (halves)           16 × 8-9        4
-register file               read multiplexer                  384 bits → 24   1
-==========================  ================================  ==============  ======
+=====================  =================================  ===============  ======
+unit                   operator                           widths           copies
+=====================  =================================  ===============  ======
+differentiators (5)    constant multipliers, h_1 to h_5   17 × 11 to 14    25
+differentiators (5)    tap sums                           up to 32 bits    25
+differentiators (5)    pre-subtracts                      16 − 16          25
+high-pass filter       constant multipliers, f_0 to f_11  16 × 8 to 14     12
+high-pass filter       partial sums (transposed form)     up to 32 bits    21
+timing estimator       reference constant multipliers     18-19 × 8 to 14  18
+timing estimator       gradient multipliers (halves)      8-9 × 19         6
+timing correction (4)  timing products (halves)           8-9 × 18         8
+front ends (4)         gain products (halves)             8-9 × 16         8
+waveform synthesizer   table products (halves)            24 × 8-9         4
+spur correlator        table products (halves)            16 × 8-9         4
+register file          read multiplexer                   384 bits → 24    1
+=====================  =================================  ===============  ======
 
 Flip-flops are 33% of the cell area (2,634 µm²). The window's four lane copies hold 992 of
 them, and the timing estimator's high-pass filter 976.
