@@ -590,6 +590,15 @@ of 18,799 µm². The narrowest strip of whole rows that stays at or under 53% ha
 1.08 µm on each side for the supply pins: 308.934 × 63.45 µm, 19,602 µm². Release 1.0's outline
 was 316.71 × 65.07 µm (20,608 µm²) for 58,126 cells.
 
+The design stays above the requirement's figure of about 50,000 cells. Of the 53,765, the timing
+estimator holds 20,401: the filtered reference needs 18 constant multipliers on an 18-bit
+derivative line and three 16 × 19 gradient products, all at one sample a cycle, because every
+sample updates all three coefficients within the 14-edge budget. The four lanes' differentiators
+(7,573), timing products (4,450) and front ends (4,068) are the full-rate datapath of four samples
+a cycle, at the 11 taps that the image limit needs. The correlator (4,813), synthesizer (3,966)
+and level estimator (2,867) follow, and the window, sequencer, register file and the smaller
+units hold the rest (run R21, ``runs/r11_area_recovery.rst``).
+
 The 42 µm macros against the north edge leave a band of 19.3 µm of rows beneath them, enough for
 the logic to pass under them. The west edge takes 98 pins in 63.5 µm, which leaves about 0.65 µm,
 or thirteen M4 tracks, for each pin. The south edge carries 50 pins and the north edge 65, far
