@@ -528,6 +528,7 @@ signoff-quick: $(BUILD_DIR)/6_final.gds
 	    --out build/signoff/adccal-quick
 
 include scripts/checks.mk
+include eco/eco.mk
 
 # Cells, flip-flops and area per unit of the synthesized netlist, and the RTL's largest operators
 unit-table: $(BUILD_DIR)/synth.v
