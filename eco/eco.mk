@@ -44,3 +44,41 @@ $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth.hash
 	cat $(ECO_BUILD)/synth_cells.txt
 
 eco-synth: $(ECO_BUILD)/synth.v
+
+# Reset from an unknown start on the ECO, with the core released first, the port first and both
+# together
+ECO_RESET_ORDERS := port_first core_first both
+ECO_NETLIST ?= $(ECO_BUILD)/6_final.v
+ECO_RESET_TB := $(ECO_SOURCES)/tb/adccal_reset_x_tb.sv
+
+.PHONY: eco-reset-x eco-reset-x-rtl eco-reset-x-netlist eco-reset-x-fails
+
+eco-reset-x:
+	@status=0; \
+	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) eco-reset-x-rtl || status=1; \
+	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) eco-reset-x-netlist || status=1; \
+	exit $$status
+
+eco-reset-x-rtl: $(ECO_SOURCES)/applied
+	@status=0; for order in $(ECO_RESET_ORDERS); do \
+	    echo "ECO RTL, $$order:"; \
+	    $(SIM_RUN) -I $(ECO_SOURCES)/rtl $(KIT_MODELS) rtl/models/*.v \
+	        $(ECO_RTL_FILES) $(ECO_RESET_TB) --top adccal_reset_x_tb +order=$$order || status=1; \
+	done; exit $$status
+
+eco-reset-x-netlist: $(MODEL_LIST) $(ECO_SOURCES)/applied
+	@test -f $(ECO_NETLIST) || { echo "FAIL: no netlist $(ECO_NETLIST)"; exit 1; }
+	@status=0; for order in $(ECO_RESET_ORDERS); do \
+	    echo "$(ECO_NETLIST), $$order:"; \
+	    $(SIM_RUN) -f $(MODEL_LIST) $(ECO_NETLIST) $(ECO_RESET_TB) --top adccal_reset_x_tb \
+	        +order=$$order || status=1; \
+	done; exit $$status
+
+# Release 1.1 with the core released first, through its own reset checks and frozen testbench. It
+# needs release 1.1's final netlist in $(BUILD_DIR). Its netlist turns the unknown request into
+# unknown outputs. Its RTL passes, because an if statement on the unknown request takes its else
+# branch, so the RTL run stays in as a listed miss and make goes on past it.
+eco-reset-x-fails: $(MODEL_LIST)
+	@mkdir -p $(FAULT_DIR)
+	$(call expect_failure,reset-x-netlist,release 1.1's netlist with the core released first,OWN_NETLIST=$(BUILD_DIR)/6_final.v RESET_ORDERS=core_first,reg_ack is x|out_data is,release_netlist_core_first)
+	-$(call expect_failure,reset-x-rtl,release 1.1's RTL with the core released first,RESET_ORDERS=core_first,is x|out_data is,release_rtl_core_first)
