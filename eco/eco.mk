@@ -51,7 +51,7 @@ ECO_RESET_ORDERS := port_first core_first both
 ECO_NETLIST ?= $(ECO_BUILD)/6_final.v
 ECO_RESET_TB := $(ECO_SOURCES)/tb/adccal_reset_x_tb.sv
 
-.PHONY: eco-reset-x eco-reset-x-rtl eco-reset-x-netlist eco-reset-x-fails
+.PHONY: eco-reset-x eco-reset-x-rtl eco-reset-x-netlist eco-reset-x-fails eco-bench-fails
 
 eco-reset-x:
 	@status=0; \
@@ -82,3 +82,34 @@ eco-reset-x-fails: $(MODEL_LIST)
 	@mkdir -p $(FAULT_DIR)
 	$(call expect_failure,reset-x-netlist,release 1.1's netlist with the core released first,OWN_NETLIST=$(BUILD_DIR)/6_final.v RESET_ORDERS=core_first,reg_ack is x|out_data is,release_netlist_core_first)
 	-$(call expect_failure,reset-x-rtl,release 1.1's RTL with the core released first,RESET_ORDERS=core_first,is x|out_data is,release_rtl_core_first)
+
+# The ECO's testbench on release 1.1's RTL, with release 1.1's sign-off configuration. The
+# reg_reset run must fail on the STEP write that both resets meet, and every other run pass.
+OLD_BENCH := build/adccal_eco_bench_1_1
+OLD_BENCH_SIGNOFF := build/signoff/eco_bench_1_1
+OLD_BENCH_RUNS := $(OLD_BENCH_SIGNOFF)/bench
+
+eco-bench-fails:
+	rm -rf $(OLD_BENCH)
+	mkdir -p $(OLD_BENCH)
+	cp -r tb $(OLD_BENCH)/
+	patch -d $(OLD_BENCH) -p1 --no-backup-if-mismatch < eco/tb.patch
+	sed 's|"tb/adccal_tb.sv"|"$(OLD_BENCH)/tb/adccal_tb.sv"|' design.json > $(OLD_BENCH)/design.json
+	sed 's|^design = .*|design = "$(OLD_BENCH)/design.json"|' signoff/adccal.toml > $(OLD_BENCH)/adccal.toml
+	@grep -q '"$(OLD_BENCH)/tb/adccal_tb.sv"' $(OLD_BENCH)/design.json \
+	    && grep -q '^design = "$(OLD_BENCH)/design.json"' $(OLD_BENCH)/adccal.toml \
+	    || { echo "FAIL: the copy does not name the patched testbench"; exit 1; }
+	@echo "Sign-off bench of release 1.1's RTL with the patched testbench"
+	@if signoff run $(OLD_BENCH)/adccal.toml --only bench -j $(CI_THREADS) --out $(OLD_BENCH_SIGNOFF) \
+	        > $(OLD_BENCH)/signoff.log 2>&1; then \
+	    tail -3 $(OLD_BENCH)/signoff.log; echo "FAIL: the patched testbench passed release 1.1's RTL"; exit 1; \
+	fi
+	@grep -E "^[A-Z]+ +bench|^ +fail " $(OLD_BENCH)/signoff.log || { tail -5 $(OLD_BENCH)/signoff.log; exit 1; }
+	@grep -E "^ERROR" "$(OLD_BENCH_RUNS)/run.test=reg_reset.log" | head -3
+	@grep -q -E "STEP reads 1f1f3f3f, not its reset value" "$(OLD_BENCH_RUNS)/run.test=reg_reset.log" \
+	    || { echo "FAIL: the reg_reset run did not fail on the STEP read"; exit 1; }
+	@failed=$$(grep -L -x "BENCH PASS" $(OLD_BENCH_RUNS)/run.*.log); \
+	if [ "$$failed" != "$(OLD_BENCH_RUNS)/run.test=reg_reset.log" ]; then \
+	    echo "FAIL: runs without BENCH PASS: $$failed"; exit 1; \
+	fi
+	@echo "PASS: the patched testbench fails release 1.1's RTL in the reg_reset run alone"
