@@ -73,3 +73,9 @@ reason = "read data, held while the acknowledge is high and captured when the sy
 [[mutants.keep]]
 module = "adccal_clock_gate"
 reason = "it wraps the kit's clock-gate cell, whose latch model needs the delays that the mutation flow drops"
+
+# The ECO's fix taken out: the register file takes the synchronised request alone
+[[fault]]
+patch = "eco/faults/unblocked_request.patch"
+build = "make eco-sources"
+fails = "bench"
