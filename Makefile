@@ -101,7 +101,7 @@ place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/place.png
 image: $(BUILD_DIR)/place.png
 
 # Continuous integration: synthesis through global placement, then the checks
-ci: ci-verify ci-flow
+ci: ci-verify eco-verify ci-flow
 
 # Sign-off's function checks on the sources, and the generated cases against their generator
 CI_THREADS ?= 8
@@ -508,7 +508,8 @@ check-timing-models-fails:
 	$(call report_fault,no_arc,sed -i -E 's/^port scan_in\[3\] input .*/port scan_in[3] input setup none hold none/' model_shift_FF.txt,scan_in[3] has a setup path in the block and no arc in the model,a scan input without arcs in the model)
 
 # Sign-off: every stage from the netlist to the GDS, every check of the sign-off command,
-# then the project's own checks on the final layout. Both run before the verdict.
+# then the project's own checks on the final layout, and the same for release 1.2's ECO on
+# that layout. All run before the verdict.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -519,6 +520,7 @@ SIGNOFF_STATUS := $(BUILD_DIR)/signoff_status.txt
 signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.png
 	signoff run signoff/adccal.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo "signoff $$?" > $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory own-checks; echo "own-checks $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory eco-signoff; echo "eco-signoff $$?" >> $(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS); ! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
 # Timing and electrical checks alone, between layouts, in a folder of their own so that

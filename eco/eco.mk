@@ -5,7 +5,7 @@ ECO_SOURCES := $(ECO_BUILD)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_STAMPS := $(ECO_BUILD)/stamps
 
-.PHONY: eco-sources eco-synth eco-patch eco-layout
+.PHONY: eco-sources eco-synth eco-patch eco-layout eco-gds
 
 # Patched copy of the frozen RTL and testbenches
 $(ECO_STAMPS)/sources.hash: FORCE
@@ -142,3 +142,38 @@ eco-bench-fails:
 	    echo "FAIL: runs without BENCH PASS: $$failed"; exit 1; \
 	fi
 	@echo "PASS: the patched testbench fails release 1.1's RTL in the reg_reset run alone"
+
+# Stream the ECO's final DEF
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/gds.py
+	@echo "GDS of the ECO"
+	klayout -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd def_file=$(ECO_BUILD)/6_final.def -rd gds_file=$@ \
+	    -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd cell_lefs='$(GDS_LEFS)' -rd cell_gds='$(GDS_CELLS)' \
+	    > $(ECO_BUILD)/gds.log 2>&1 \
+	    || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+	tail -3 $(ECO_BUILD)/gds.log
+
+eco-gds: $(ECO_BUILD)/6_final.gds
+
+# The project's own checks on the ECO's layout, with the reset check in all three orders
+ECO_OWN_CHECKS := scan-shift eco-reset-x vt-share start-utilization port-clock-skew update-loop-slack floorplan
+ECO_OWN_FILES := OWN_NETLIST=$(ECO_BUILD)/6_final.v OWN_DEF=$(ECO_BUILD)/6_final.def \
+                 OWN_LAYOUT=$(ECO_BUILD)/6_final.odb OWN_SYNTH=$(ECO_BUILD)/synth.v OWN_DIR=build/checks_eco
+
+.PHONY: eco-own-checks eco-signoff eco-verify
+
+eco-own-checks: $(ECO_BUILD)/6_final.odb $(ECO_SOURCES)/applied
+	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_OWN_FILES)
+
+# Sign-off of the ECO's layout, then its own checks
+ECO_SIGNOFF_STATUS := $(ECO_BUILD)/signoff_status.txt
+
+eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_SOURCES)/applied
+	signoff run signoff/adccal_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo "eco-signoff $$?" > $(ECO_SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) eco-own-checks; echo "eco-own-checks $$?" >> $(ECO_SIGNOFF_STATUS)
+	@cat $(ECO_SIGNOFF_STATUS); ! grep -qv ' 0$$' $(ECO_SIGNOFF_STATUS)
+
+# The ECO's function checks on the patched copy, for continuous integration
+eco-verify: $(ECO_SOURCES)/applied
+	signoff run signoff/adccal_eco.toml --only design,bench,coverage,mutants -j $(CI_THREADS) \
+	    --out build/signoff/ci_eco

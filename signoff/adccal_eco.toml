@@ -9,6 +9,56 @@ def = "build/adccal_eco/6_final.def"
 gds = "build/adccal_eco/6_final.gds"
 
 # Behavioural models: the kit ships a stub or an OR-write model for these
+# Release 1.1's final layout is the start. The ECO adds cells and moves none. The cells
+# that it removes are the gates of the changed registers' old fan-in cones, which the copied
+# cones replace, listed from eco_removed.txt of the ECO's layout run. The clock tree gains
+# the three new flip-flops as sinks.
+[frozen]
+start = "build/adccal/6_final.def"
+keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+reason = "gates of the replaced fan-in cones, swept once dead, and the new flip-flops on core_clk's tree"
+except = [
+    "_059589_", "_059624_", "_059625_", "_067528_", "_070512_", "_070764_", "_075978_", "_077210_",
+    "_082208_", "_082209_", "_082210_", "_082211_", "_082212_", "_082213_", "_082214_", "_082215_",
+    "_082216_", "_082217_", "_082218_", "_082219_", "_088785_", "_088786_", "_088869_", "_088870_",
+    "_088871_", "_090053_", "_090054_", "_090055_", "_090056_", "_090057_", "_090058_", "_090059_",
+    "_090060_", "_090061_", "_090062_", "_090063_", "_090064_", "_090065_", "_090066_", "_090067_",
+    "_090068_", "_090069_", "_090070_", "_090071_", "_090072_", "_090073_", "_090074_", "_090075_",
+    "_090076_", "_090077_", "_090078_", "_090079_", "_090080_", "_090081_", "_090082_", "_090083_",
+    "_090084_", "_092979_", "load_slew4124", "load_slew5193", "load_slew5194", "rebuffer1449",
+    "rebuffer1450", "rebuffer2167", "rebuffer2168", "rebuffer2170", "rebuffer2173", "rebuffer2175",
+    "rebuffer2176", "rebuffer2179", "rebuffer2181", "rebuffer2183", "rebuffer2190", "rebuffer2192",
+    "rebuffer2193", "rebuffer2194", "rebuffer2195", "rebuffer2196", "rebuffer2197", "rebuffer2198",
+    "rebuffer2199", "rebuffer2201", "rebuffer2202", "rebuffer2203", "rebuffer2204", "rebuffer2206",
+    "rebuffer2213", "rebuffer2214", "rebuffer2217", "rebuffer2219", "rebuffer2221", "rebuffer2223",
+    "rebuffer2225", "rebuffer2226", "rebuffer2227", "rebuffer2229", "rebuffer2459", "rebuffer2772",
+    "rebuffer3078", "rebuffer3732", "rebuffer3947", "rebuffer3948", "rebuffer4050", "rebuffer4244",
+    "u_port.access_blocked$_DFF_P_", "u_port.u_port_reset_sync.sync_first$_DFF_P_",
+    "u_port.u_port_reset_sync.sync_second$_DFF_P_"
+]
+
+# The ECO's own targets. Added cells and rerouted nets are bounded at 10% over the trial
+# run's 202 and 546. No start cell moves or changes size, and only the listed ones go.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 104
+
+[[goal]]
+figure = "cells_added"
+max = 222
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
