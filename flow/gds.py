@@ -47,6 +47,10 @@ orphans = [cell.name for cell in merged.each_cell() if cell.name != top.name and
 for name in orphans:
     print(f"ERROR: cell {name} is placed nowhere")
 
-merged.write(gds_file)
-print(f"Wrote {gds_file}: {merged.cells()} cells")
+# Write zero header times, so that the same DEF always streams to the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.set_format_from_filename(gds_file)
+save_options.gds2_write_timestamps = False
+merged.write(gds_file, save_options)
+print(f"Wrote {gds_file}: {merged.cells()} cells, header times zero")
 sys.exit(1 if missing or orphans else 0)
