@@ -349,14 +349,14 @@ $(VIEW_SPEF): $(BUILD_DIR)/6_final.odb flow/extract.tcl
 	sed -e 's/^\*DATE .*/*DATE ""/' $@.new > $@
 	rm $@.new
 
-# Hand-off views: abstract, netlist and constraints, and a timing model for each mode and
-# corner, each in a session of its own. The models come from constraints without driving
-# cells, which would otherwise count into every arc from the clock ports.
+# Hand-off views: abstract, netlist and constraints, and a timing model for each mode at
+# each corner that sign-off times, each in a session of its own. The models come from
+# constraints without driving cells, which would otherwise count into every arc from the
+# clock ports.
 VIEW_MODES := func shift
 VIEW_SDC_func := $(FLOW_SDC)
 VIEW_SDC_shift := $(SHIFT_SDC)
-VIEW_CORNERS_func := SS TT FF
-VIEW_CORNERS_shift := SS FF
+VIEW_CORNERS := SS TT FF
 view_name = $(DESIGN_TOP)_$(if $(filter func,$(1)),,$(1)_)$(2)
 
 define view_session
@@ -371,8 +371,7 @@ define view_session
 endef
 
 # The port delays count from the register nearest the mean clock arrival, which differs
-# from corner to corner, so the constraints are written for each corner that sign-off times.
-VIEW_SDC_CORNERS := SS TT FF
+# from corner to corner, so the constraints are written for each corner too.
 
 define view_constraints
 	@echo "Constraints of $(1) mode at $(2)"
@@ -387,8 +386,8 @@ views: $(BUILD_DIR)/6_final.odb $(VIEW_SPEF) flow/views.tcl flow/view_sdc.tcl
 	@mkdir -p $(VIEW_DIR)
 	rm -f $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.sdc $(VIEW_DIR)/view*.log $(VIEW_DIR)/$(DESIGN_TOP).lef $(VIEW_DIR)/$(DESIGN_TOP).v
 	$(foreach mode,$(VIEW_MODES),sed -e '/set_driving_cell/d' $(VIEW_SDC_$(mode)) > $(VIEW_DIR)/$(DESIGN_TOP)_view_$(mode).sdc;)
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS_$(mode)),$(call view_session,$(mode),$(corner),$(if $(filter func-SS,$(mode)-$(corner)),1,0))))
-	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(call view_constraints,$(mode),$(corner))))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_session,$(mode),$(corner),$(if $(filter func-SS,$(mode)-$(corner)),1,0))))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_constraints,$(mode),$(corner))))
 	ls -l $(VIEW_DIR)
 
 # The hand-off set in one folder, the timing models' check, and a manifest of what was
@@ -397,8 +396,8 @@ views: $(BUILD_DIR)/6_final.odb $(VIEW_SPEF) flow/views.tcl flow/view_sdc.tcl
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 HANDOFF_STATUS := $(BUILD_DIR)/handoff_status.txt
 HANDOFF_VIEWS := $(DESIGN_TOP).lef $(DESIGN_TOP).v $(DESIGN_TOP).spef \
-                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_SDC_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).sdc) \
-                     $(foreach corner,$(VIEW_CORNERS_$(mode)),$(call view_name,$(mode),$(corner)).lib))
+                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(DESIGN_TOP)_$(mode)_$(corner).sdc \
+                     $(call view_name,$(mode),$(corner)).lib))
 
 handoff: views $(BUILD_DIR)/6_final.gds
 	rm -rf $(HANDOFF_DIR)
