@@ -412,15 +412,15 @@ handoff: views $(BUILD_DIR)/6_final.gds
 	@cat $(HANDOFF_STATUS); ! grep -qv ' 0$$' $(HANDOFF_STATUS)
 
 # Timing models against flat timing of the hand-off netlist and SPEF, port by port, in each
-# mode at SS and FF. The judged runs read the constraints that the models were written from,
-# without driving cells, once with ideal edges at the ports and once with the transition of
-# MODEL_CHECK_TRANSITION (ps), so that each arc is compared from the port itself. A third
-# run with the committed constraints' port drivers is reported alone: a model's pin is one
-# lumped capacitance, so a driver sees no wire resistance behind it. MODEL_CHECK_BOUND is
-# in ps.
+# mode at every corner of the views. The judged runs read the constraints that the models
+# were written from, without driving cells, once with ideal edges at the ports and once with
+# the transition of MODEL_CHECK_TRANSITION (ps), so that each arc is compared from the port
+# itself. A third run with the committed constraints' port drivers is reported alone: a
+# model's pin is one lumped capacitance, so a driver sees no wire resistance behind it.
+# MODEL_CHECK_BOUND is in ps.
 MODEL_CHECK_VIEWS ?= $(HANDOFF_DIR)
 MODEL_CHECK_DIR ?= $(BUILD_DIR)/model_check
-MODEL_CHECK_CORNERS := SS FF
+MODEL_CHECK_CORNERS := $(VIEW_CORNERS)
 MODEL_CHECK_BOUND := 5
 MODEL_CHECK_TRANSITION := 50
 
@@ -464,11 +464,12 @@ check-timing-models:
 	    > $(MODEL_CHECK_DIR)/summary.txt; \
 	exit $$status
 
-# The check's own demonstration: the SS model with 50 ps more on the late clock-to-output
-# arc of out_valid, beside the other views unchanged. The reports of that run are then
-# spoilt one way at a time: a line that does not parse, a missing report, and a scan input
-# without its arcs in the model.
+# The check's own demonstration: the functional models of SS and TT, each with 50 ps more on
+# the late clock-to-output arc of out_valid, beside the other views unchanged. The reports of
+# that run are then spoilt one way at a time: a line that does not parse, a missing report,
+# and a scan input without its arcs in the model.
 MODEL_FAULT_DIR := $(BUILD_DIR)/model_check_fault
+MODEL_FAULT_CORNERS := SS TT
 
 define report_fault
 	@rm -rf $(MODEL_FAULT_DIR)/$(1)
@@ -489,19 +490,24 @@ check-timing-models-fails:
 	rm -rf $(MODEL_FAULT_DIR)
 	mkdir -p $(MODEL_FAULT_DIR)/views
 	ln -s $(abspath $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))) $(MODEL_FAULT_DIR)/views/
-	rm $(MODEL_FAULT_DIR)/views/$(DESIGN_TOP)_SS.lib
-	python3 scripts/faulty_copies.py late-arc $(HANDOFF_DIR)/$(DESIGN_TOP)_SS.lib \
-	    $(MODEL_FAULT_DIR)/views/$(DESIGN_TOP)_SS.lib --pin out_valid --delay 50
+	for corner in $(MODEL_FAULT_CORNERS); do \
+	    rm $(MODEL_FAULT_DIR)/views/$(DESIGN_TOP)_$$corner.lib && \
+	    python3 scripts/faulty_copies.py late-arc $(HANDOFF_DIR)/$(DESIGN_TOP)_$$corner.lib \
+	        $(MODEL_FAULT_DIR)/views/$(DESIGN_TOP)_$$corner.lib --pin out_valid --delay 50 || exit 1; \
+	done
 	@if $(MAKE) --no-print-directory check-timing-models MODEL_CHECK_VIEWS=$(MODEL_FAULT_DIR)/views \
 	        MODEL_CHECK_DIR=$(MODEL_FAULT_DIR)/run > $(MODEL_FAULT_DIR)/check.log 2>&1; then \
-	    cat $(MODEL_FAULT_DIR)/check.log; echo "FAIL: the model check passed a model 50 ps late on out_valid"; exit 1; \
-	elif grep -q -E "^FAIL: func mode at SS: out_valid" $(MODEL_FAULT_DIR)/check.log; then \
-	    sed -n '/^func mode at SS/,/^$$/p' $(MODEL_FAULT_DIR)/run/edges/summary.txt; \
-	    grep -E "^FAIL" $(MODEL_FAULT_DIR)/run/edges/summary.txt; \
-	    echo "PASS: the model check rejected the late out_valid arc"; \
-	else \
-	    tail -20 $(MODEL_FAULT_DIR)/check.log; echo "FAIL: the model check failed without showing the late arc"; exit 1; \
+	    cat $(MODEL_FAULT_DIR)/check.log; echo "FAIL: the model check passed models 50 ps late on out_valid"; exit 1; \
 	fi
+	@grep -E "^FAIL" $(MODEL_FAULT_DIR)/run/edges/summary.txt || true
+	@for corner in $(MODEL_FAULT_CORNERS); do \
+	    if grep -q -E "^FAIL: func mode at $$corner: out_valid" $(MODEL_FAULT_DIR)/check.log; then \
+	        echo "PASS: the model check rejected the late out_valid arc at $$corner"; \
+	    else \
+	        tail -20 $(MODEL_FAULT_DIR)/check.log; \
+	        echo "FAIL: the model check failed without showing the late arc at $$corner"; exit 1; \
+	    fi; \
+	done
 	$(call report_fault,unparsed,echo "port in_valid input setup 1.0" >> model_shift_FF.txt,unparsed line,a report with a line it cannot read)
 	$(call report_fault,missing,rm flat_shift_FF.txt,flat_shift_FF.txt is missing,a missing report)
 	$(call report_fault,no_arc,sed -i -E 's/^port scan_in\[3\] input .*/port scan_in[3] input setup none hold none/' model_shift_FF.txt,scan_in[3] has a setup path in the block and no arc in the model,a scan input without arcs in the model)
