@@ -18,6 +18,7 @@ OWN_DEF ?= $(BUILD_DIR)/$(OWN_STAGE).def
 OWN_LAYOUT ?= $(BUILD_DIR)/$(OWN_STAGE).odb
 OWN_SYNTH ?= $(BUILD_DIR)/synth.v
 OWN_SDC ?= $(FLOW_SDC)
+OWN_SPEF ?= $(if $(filter 6_final,$(OWN_STAGE)),$(BUILD_DIR)/views/$(DESIGN_TOP).spef)
 OWN_DIR ?= build/checks
 OWN_THREADS ?= $(FLOW_THREADS)
 
@@ -110,15 +111,18 @@ define timing_check
 	@mkdir -p $(OWN_DIR)/timing
 	@status=0; for corner in $(2); do \
 	    log=$(TIMING_NAME)_$(1)_$$corner; \
-	    CHECK_LAYOUT=$(OWN_LAYOUT) CHECK_CORNER=$$corner CHECK_SDC=$(OWN_SDC) CHECK_REPORT=$$log.rpt \
+	    CHECK_LAYOUT=$(OWN_LAYOUT) CHECK_CORNER=$$corner CHECK_SDC=$(OWN_SDC) CHECK_SPEF=$(3) CHECK_REPORT=$$log.rpt \
 	    $(PNR_RUN) -log $$log.log scripts/$(1).tcl > /dev/null 2>&1 || status=1; \
 	    grep -v -E "^(read |wrote |generated-by|\[INFO )" $$log.log; \
 	    grep -q -E "^(PASS|FAIL)" $$log.log || { echo "FAIL: the timing session at $$corner ended early"; status=1; }; \
 	done; exit $$status
 endef
 
-port-clock-skew:
-	$(call timing_check,port_clock_skew,SS FF)
+# The port registers' clock arrival is timed on the final layout's hand-off SPEF, which
+# matches the sign-off's extraction. The layout tool's own extractor puts the core_clk
+# tree up to 1.8 ps earlier at SS.
+port-clock-skew: $(OWN_SPEF)
+	$(call timing_check,port_clock_skew,SS FF,$(OWN_SPEF))
 
 update-loop-slack:
 	$(call timing_check,update_loop_slack,SS)

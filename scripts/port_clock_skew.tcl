@@ -47,12 +47,17 @@ dict for {name pin} $clock_pins {
         incr failures
         continue
     }
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+
+    # Take the arrival midway between early and late, as the sign-off does. The late arrival
+    # alone carries the late derate, which puts core_clk about 15 ps later at SS.
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || ![string is double -strict $early]} {
         puts "FAIL: $name has no arrival"
         incr failures
         continue
     }
+    set arrival [expr {($early + $late) / 2}]
     dict lappend arrivals [get_name [lindex $clocks 0]] [list $arrival $name]
 }
 puts "Port registers: [dict size $clock_pins] clock pins, $macros of memories left out"

@@ -68,7 +68,7 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Extract the routed wires, or estimate them from the placement
+# Read or extract the routed wires' parasitics, or estimate them from the placement
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -78,25 +78,35 @@ foreach net [$block getNets] {
 }
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-if {$routed} {
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$routed && $spef ne ""} {
+    if {![file isfile $spef]} {
+        puts "FAIL: $spef is missing"
+        exit 1
+    }
+    read_spef $spef
+    set parasitics "parasitics of [file tail $spef]"
+} elseif {$routed} {
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     set parasitics "extracted from the routing"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement"
+}
 
-    # Stop where more than one net in a hundred went without parasitics
+# Stop where more than one net in a hundred went without parasitics
+if {$routed} {
     with_output_to_variable annotation {report_parasitic_annotation}
     if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
         puts "FAIL: unread annotation report: $annotation"
         exit 1
     }
     set nets [llength [$block getNets]]
-    puts "Parasitics: $unannotated of $nets nets without extracted parasitics"
+    puts "Parasitics: $unannotated of $nets nets without parasitics"
     if {$unannotated > $nets / 100} {
         puts "FAIL: too many nets without parasitics"
         exit 1
     }
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimated from the placement"
 }
 puts [format "Timing: %s at %s, %s, clocks %s" [file tail $layout] $corner $parasitics \
     [expr {$::clock_tree_built ? "propagated through the tree" : "ideal (no tree on [join $untreed {, }])"}]]
