@@ -9,7 +9,9 @@ and registers are in the ADCCAL interface, and the behaviour in the ADCCAL speci
 Every figure below comes from release 1.1, whose layout is the one of run R24 (see Runs), built
 from commit 9ccfc4e. The sign-off figures are R24's, the view figures come from ``make handoff`` on
 that layout, and the sample-pin, port-register and scan figures come from the project's own checks
-on the same layout. Release 1.0's notes, for the layout of run R14, are in its commit 10bcb11.
+on the same layout. The model check at TT and the port-register figures come from release 1.2's
+checks, which were run on the same layout. Release 1.0's notes, for the layout of run R14, are in
+its commit 10bcb11.
 
 Hand-off set
 ------------
@@ -18,7 +20,8 @@ Hand-off set
 timing models against flat timing of the block, and lists every file with its size and SHA-256 in
 ``MANIFEST.txt``, together with the commit that it was built from and whether the tree held
 uncommitted changes. Take the set from one run only, and compare the manifest's hashes when you
-copy it.
+copy it. The GDS is written with zero time stamps in its library and structure headers, so a
+rebuild from the same layout gives the same GDS hash.
 
 =============================  ================================================================
 file                           contents
@@ -32,6 +35,7 @@ file                           contents
 ``adccal_TT.lib``,
 ``adccal_FF.lib``
 ``adccal_shift_SS.lib``,       timing models of the scan shift mode
+``adccal_shift_TT.lib``,
 ``adccal_shift_FF.lib``
 ``adccal_func_SS.sdc`` and     the constraints of each mode as the layout was timed at each
 five more                      corner (``func`` and ``shift``, ``SS``, ``TT`` and ``FF``)
@@ -109,18 +113,20 @@ Clocks
 block. The sign-off timing measures the mean insertion delay at the registers below, a skew of
 25.7 ps across ``core_clk``'s registers at SS and a worst clock slew of 25.0 ps at TT (run R24).
 The project's port-register check on R24's layout gives the range at the registers that meet the
-ports. Their skew is 6.9 ps (SS) and 5.9 ps (FF) on ``core_clk`` and 0.8 ps on ``reg_clk``.
+ports. Their skew is 5.4 ps (SS) and 4.9 ps (FF) on ``core_clk``, and 0.6 ps (SS) and 0.8 ps (FF)
+on ``reg_clk``.
 
 ==========  =========  =========  =========================  =========================
 clock       mean, SS   mean, FF   port registers, SS         port registers, FF
 ==========  =========  =========  =========================  =========================
-core_clk    203.1 ps   123.3 ps   212.3 to 219.3 ps          128.3 to 134.2 ps
-reg_clk     59.5 ps    36.7 ps    64.6 to 65.4 ps            39.3 to 40.1 ps
+core_clk    203.1 ps   123.3 ps   199.0 to 204.4 ps          121.3 to 126.2 ps
+reg_clk     59.5 ps    36.7 ps    59.2 to 59.8 ps            36.3 to 37.1 ps
 ==========  =========  =========  =========================  =========================
 
-That check times the routed layout in a separate run, and its ranges sit above the sign-off
-means, so compare them only with each other. The sign-off's port-skew check puts every port
-register of ``core_clk`` within 4.0 ps of the mean in the table at SS and 2.9 ps at FF.
+That check reads the hand-off SPEF and takes each register's clock arrival midway between its
+early and late arrival, as the sign-off timing does, so its arrivals agree with the sign-off's
+within 0.1 ps at every port register. The sign-off's port-skew check puts every port register of
+``core_clk`` within 4.0 ps of the mean in the table at SS and 2.9 ps at FF.
 
 The models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, at each
 table's first point:
@@ -214,24 +220,24 @@ What the views leave out or estimate
   longer applies.
 - In functional mode the resets are bound from the pin to the first synchroniser stage by a
   1,000 ps maximum delay that ignores clock latency. A Liberty check counts from the clock pin, so
-  with ideal edges the models give ``core_rst_n`` 179.47 ps (SS) and 110.27 ps (FF) more setup
-  slack than that bound has. The flat block meets the bound at SS with 589.8 ps to spare on
-  ``core_rst_n`` and 830.4 ps on ``reg_rst_n`` (run R24).
+  with ideal edges the models give ``core_rst_n`` 179.47 ps (SS), 135.27 ps (TT) and 110.27 ps
+  (FF) more setup slack than that bound has. The flat block meets the bound at SS with 589.8 ps
+  to spare on ``core_rst_n`` and 830.4 ps on ``reg_rst_n`` (run R24).
 - ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no model times them.
   Keep them static at the top, as the interface requires.
 - The layout tool leaves path exceptions with ``-through`` or ``-to`` out of a model. The block's
   only such exceptions are those between its two clocks, which no port path takes.
-- The TT model is written but not checked, and the shift mode has no TT model.
 
 Model check
 -----------
 
 ``make check-timing-models`` (part of ``make handoff``) times a wrapper that holds one instance of
 the model, and the flat netlist with its SPEF, with the same constraints and clocks, in each mode at
-SS and FF. For every port it compares the worst setup and hold slack, which gives the difference in
-the setup and hold requirement of an input and in the late and early clock-to-output delay of an
-output. The port budgets count from the clock port's edge on both sides, because the wrapper has
-no inner register to refer to.
+SS, TT and FF. Each run reads the cells' Liberty of its corner and the memories' typical view,
+which is their only one. For every port it compares the worst setup and hold slack, which gives
+the difference in the setup and hold requirement of an input and in the late and early
+clock-to-output delay of an output. The port budgets count from the clock port's edge on both
+sides, because the wrapper has no inner register to refer to.
 
 Two runs are judged. Both use the constraints that the models were written from, without driving
 cells, so that each arc is compared from the port itself: one with ideal edges at the ports, and
@@ -240,47 +246,65 @@ row. A difference over 5 ps fails, as does a missing or unreadable report, a por
 the block and no arc in the model or the reverse, and a port that no mode times. The bound stays
 inside the 8 ps hold uncertainty of both clocks and is a tenth of the fault that
 ``make check-timing-models-fails`` plants (50 ps on the late clock-to-output arc of ``out_valid`` in
-the SS model). A third run with the constraints' ``BUFx4`` port drivers is reported without a
-bound.
+the SS and the TT model). A third run with the constraints' ``BUFx4`` port drivers is reported
+without a bound.
 
-The table gives the largest difference in each port group as setup / hold, model minus flat in ps,
+The tables give the largest difference in each port group as setup / hold, model minus flat in ps,
 over both modes. A positive figure is optimism of the model. The scan ports are timed in shift mode
 only, and the resets' figures are those of shift mode, because their functional-mode bound is not
 judged.
 
-============  ==============  ==============  ==============  ==============
-group         edges, SS       edges, FF       50 ps, SS       50 ps, FF
-============  ==============  ==============  ==============  ==============
-in_data       +0.01 / +0.00   +0.01 / +0.00   -0.05 / +0.08   -0.02 / +0.06
-in_valid      +0.00 / +0.00   +0.00 / +0.00   -0.04 / +0.08   -0.01 / +0.06
-out_data      -0.57 / +0.01   -0.26 / +0.01   -0.49 / -0.06   -0.21 / -0.04
-out_valid     -0.28 / +0.01   -0.22 / +0.00   -0.20 / -0.05   -0.16 / -0.04
-reg inputs    +0.01 / +0.00   -0.01 / +0.00   +0.54 / +0.05   +0.52 / +0.03
-reg outputs   -0.17 / -0.07   -0.18 / -0.03   -0.12 / -0.11   -0.16 / -0.06
-scan          -0.37 / -0.17   -0.36 / -0.13   +1.21 / -0.23   +1.21 / -0.17
-resets        +0.01 / +0.00   +0.00 / +0.00   +0.56 / +0.06   +0.55 / +0.04
-============  ==============  ==============  ==============  ==============
+With ideal edges:
+
+============  ==============  ==============  ==============
+group         SS              TT              FF
+============  ==============  ==============  ==============
+in_data       +0.01 / +0.00   -0.01 / +0.00   +0.01 / +0.00
+in_valid      +0.00 / +0.00   +0.00 / +0.00   +0.00 / +0.00
+out_data      -0.57 / +0.01   -0.26 / +0.01   -0.26 / +0.01
+out_valid     -0.28 / +0.01   -0.17 / +0.00   -0.22 / +0.00
+reg inputs    +0.01 / +0.00   -0.01 / +0.00   -0.01 / +0.00
+reg outputs   -0.17 / -0.07   -0.10 / -0.04   -0.18 / -0.03
+scan          -0.37 / -0.17   -0.27 / -0.07   -0.36 / -0.13
+resets        +0.01 / +0.00   +0.00 / +0.00   +0.00 / +0.00
+============  ==============  ==============  ==============
+
+With 50 ps transitions:
+
+============  ==============  ==============  ==============
+group         SS              TT              FF
+============  ==============  ==============  ==============
+in_data       -0.05 / +0.08   -0.05 / +0.08   -0.02 / +0.06
+in_valid      -0.04 / +0.08   -0.02 / +0.05   -0.01 / +0.06
+out_data      -0.49 / -0.06   -0.21 / -0.06   -0.21 / -0.04
+out_valid     -0.20 / -0.05   -0.12 / -0.06   -0.16 / -0.04
+reg inputs    +0.54 / +0.05   +0.53 / +0.03   +0.52 / +0.03
+reg outputs   -0.12 / -0.11   -0.06 / -0.07   -0.16 / -0.06
+scan          +1.21 / -0.23   +1.24 / -0.12   +1.21 / -0.17
+resets        +0.56 / +0.06   +0.55 / +0.05   +0.55 / +0.04
+============  ==============  ==============  ==============
 
 With the constraints' port drivers, not judged:
 
-============  ==============  ==============
-group         SS              FF
-============  ==============  ==============
-in_data       +0.58 / -0.83   +0.49 / -0.62
-in_valid      +0.56 / -0.83   +0.48 / -0.61
-out_data      -1.25 / +0.48   -0.79 / +0.42
-out_valid     -0.97 / +0.47   -0.74 / +0.42
-reg inputs    -0.45 / -0.42   -0.37 / -0.31
-reg outputs   -0.53 / +0.31   -0.46 / +0.18
-scan          -1.28 / +0.91   -1.03 / +0.83
-resets        -0.51 / -0.63   -0.39 / -0.47
-============  ==============  ==============
+============  ==============  ==============  ==============
+group         SS              TT              FF
+============  ==============  ==============  ==============
+in_data       +0.58 / -0.83   +0.53 / -0.73   +0.49 / -0.62
+in_valid      +0.56 / -0.83   +0.51 / -0.73   +0.48 / -0.61
+out_data      -1.25 / +0.48   -0.98 / +0.54   -0.79 / +0.42
+out_valid     -0.97 / +0.47   -0.89 / +0.52   -0.74 / +0.42
+reg inputs    -0.45 / -0.42   -0.42 / -0.34   -0.37 / -0.31
+reg outputs   -0.53 / +0.31   -0.46 / +0.28   -0.46 / +0.18
+scan          -1.28 / +0.91   -1.22 / +0.99   -1.03 / +0.83
+resets        -0.51 / -0.63   -0.45 / -0.56   -0.39 / -0.47
+============  ==============  ==============  ==============
 
-The largest judged difference is +1.21 ps, on ``scan_in[0]`` in shift mode with 50 ps transitions,
-at SS and at FF. Every other judged difference stays under 0.6 ps. With the port drivers every
-group stays within 1.28 ps of flat timing, apart from the resets' functional-mode bound, and
-``in_data`` no longer shows the hold optimism of release 1.0, because each sample pin now meets its
-buffer at the pin.
+The largest judged difference is +1.24 ps, on ``scan_in[0]`` in shift mode at TT with 50 ps
+transitions, and the same port reads +1.21 ps at SS and FF. Every other judged difference stays
+under 0.6 ps, and the largest in functional mode at TT is +0.53 ps on ``reg_req``. With the port
+drivers every group stays within 1.28 ps of flat timing, apart from the resets' functional-mode
+bound, and ``in_data`` no longer shows the hold optimism of release 1.0, because each sample pin
+now meets its buffer at the pin.
 
 Resets
 ------
