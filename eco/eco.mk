@@ -7,15 +7,15 @@ ECO_STAMPS := $(ECO_BUILD)/stamps
 
 .PHONY: eco-sources eco-synth eco-patch eco-layout eco-gds
 
-# Patched copy of the frozen RTL and testbenches
+# Patched copy of the frozen RTL, testbenches and constraints
 $(ECO_STAMPS)/sources.hash: FORCE
 	@mkdir -p $(ECO_STAMPS)
-	$(call input_hash,$(RTL_FILES) $(RTL_INCLUDES) $(wildcard rtl/models/*.v) tb/adccal_tb.sv tb/adccal_reset_x_tb.sv $(ECO_PATCHES),)
+	$(call input_hash,$(RTL_FILES) $(RTL_INCLUDES) $(wildcard rtl/models/*.v) tb/adccal_tb.sv tb/adccal_reset_x_tb.sv $(FLOW_SDC) $(SHIFT_SDC) $(ECO_PATCHES),)
 
 $(ECO_SOURCES)/applied: $(ECO_STAMPS)/sources.hash
 	rm -rf $(ECO_SOURCES)
 	mkdir -p $(ECO_SOURCES)
-	cp -r rtl tb $(ECO_SOURCES)/
+	cp -r rtl tb constraints $(ECO_SOURCES)/
 	for patch in $(ECO_PATCHES); do \
 	    echo "Applying $$patch"; \
 	    patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
@@ -23,6 +23,10 @@ $(ECO_SOURCES)/applied: $(ECO_STAMPS)/sources.hash
 	touch $@
 
 eco-sources: $(ECO_SOURCES)/applied
+
+# The ECO's own stages, left out where a sub-make builds views with the ECO's folder as
+# its build folder
+ifneq ($(BUILD_DIR),$(ECO_BUILD))
 
 # Synthesis of the patched RTL, with the frozen design's script and settings
 ECO_RTL_FILES = $(sort $(wildcard $(ECO_SOURCES)/rtl/*.v))
@@ -41,7 +45,11 @@ $(ECO_BUILD)/synth.v: $(ECO_STAMPS)/synth.hash
 	tclsh scripts/cell_counts.tcl $@ > $(ECO_BUILD)/synth_cells.txt
 	cat $(ECO_BUILD)/synth_cells.txt
 
+endif
+
 eco-synth: $(ECO_BUILD)/synth.v
+
+ifneq ($(BUILD_DIR),$(ECO_BUILD))
 
 # The patch: new gates and flip-flops, and the register inputs that move onto them
 $(ECO_STAMPS)/patch.hash: $(ECO_BUILD)/synth.v $(BUILD_DIR)/6_final.odb FORCE
@@ -71,6 +79,8 @@ $(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/layout.hash
 	    || { tail -20 $(ECO_BUILD)/eco_layout.log; exit 1; }
 	grep -E "^ECO: [0-9]" $(ECO_BUILD)/eco_layout.log
 	cat $(ECO_BUILD)/eco_final_report.txt
+
+endif
 
 eco-layout: $(ECO_BUILD)/6_final.odb
 
@@ -143,6 +153,8 @@ eco-bench-fails:
 	fi
 	@echo "PASS: the patched testbench fails release 1.1's RTL in the reg_reset run alone"
 
+ifneq ($(BUILD_DIR),$(ECO_BUILD))
+
 # Stream the ECO's final DEF
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/gds.py
 	@echo "GDS of the ECO"
@@ -153,16 +165,36 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb flow/gds.py
 	    || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 	tail -3 $(ECO_BUILD)/gds.log
 
+endif
+
 eco-gds: $(ECO_BUILD)/6_final.gds
 
 # The project's own checks on the ECO's layout, with the reset check in all three orders
 ECO_OWN_CHECKS := scan-shift eco-reset-x vt-share start-utilization port-clock-skew update-loop-slack floorplan
 ECO_OWN_FILES := OWN_NETLIST=$(ECO_BUILD)/6_final.v OWN_DEF=$(ECO_BUILD)/6_final.def \
-                 OWN_LAYOUT=$(ECO_BUILD)/6_final.odb OWN_SYNTH=$(ECO_BUILD)/synth.v OWN_DIR=build/checks_eco
+                 OWN_LAYOUT=$(ECO_BUILD)/6_final.odb OWN_SYNTH=$(ECO_BUILD)/synth.v OWN_DIR=build/checks_eco \
+                 OWN_SPEF=$(ECO_BUILD)/views/$(DESIGN_TOP).spef
+
+# The hand-off stages of the base, run with the ECO's folder as the build folder and its final
+# layout taken as built
+ECO_SHIFT_SDC := $(ECO_SOURCES)/constraints/$(notdir $(SHIFT_SDC))
+ECO_VIEW_ARGS := BUILD_DIR=$(ECO_BUILD) SHIFT_SDC=$(ECO_SHIFT_SDC) \
+                 -o $(ECO_BUILD)/6_final.odb -o $(ECO_BUILD)/6_final.gds
+
+.PHONY: eco-spef eco-handoff eco-final-image
+
+eco-spef: $(ECO_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory $(ECO_BUILD)/views/$(DESIGN_TOP).spef $(ECO_VIEW_ARGS)
+
+eco-handoff: $(ECO_BUILD)/6_final.gds
+	$(MAKE) --no-print-directory handoff $(ECO_VIEW_ARGS)
+
+eco-final-image: $(ECO_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory final-image floorplan-image $(ECO_VIEW_ARGS)
 
 .PHONY: eco-own-checks eco-signoff eco-verify
 
-eco-own-checks: $(ECO_BUILD)/6_final.odb $(ECO_SOURCES)/applied
+eco-own-checks: $(ECO_BUILD)/6_final.odb $(ECO_SOURCES)/applied eco-spef
 	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(ECO_OWN_CHECKS)" $(ECO_OWN_FILES)
 
 # Sign-off of the ECO's layout, then its own checks

@@ -75,9 +75,10 @@ model = ["rtl/models/fakeram7_256x32.v"]
 name = "func"
 sdc = ["constraints/adccal_func.sdc"]
 
+# The shift constraints are patched: the port reset pin's new path into core_clk is cut
 [[mode]]
 name = "shift"
-sdc = ["constraints/adccal_shift.sdc"]
+sdc = ["build/adccal_eco/src/constraints/adccal_shift.sdc"]
 
 # Scan is stitched after placement, so the RTL has its ports only
 [[inserted]]
