@@ -309,9 +309,14 @@ now meets its buffer at the pin.
 Resets
 ------
 
-At power-up, assert both resets together and release ``core_rst_n`` no earlier than three
-``reg_clk`` cycles after ``reg_rst_n`` was asserted. After that, either reset can be applied on its
-own at any time, for at least three cycles of its own clock.
+At power-up, assert both resets from the start and keep each asserted for at least three cycles
+of its own clock, with the clock running. From release 1.2 you can then release them in any order,
+or together: the core side takes no register access until the port's reset has cleared the
+port's request. Both must be asserted from power-up, because a port reset that is first asserted
+after the core side has left its reset comes too late to tell a random power-up request from a real
+one. After power-up, either reset can be applied on its own at any time, or both together, for at
+least three cycles of its own clock. Release 1.1 required ``core_rst_n`` to stay low until three
+``reg_clk`` cycles after ``reg_rst_n`` was asserted.
 
 Test
 ----

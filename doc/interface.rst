@@ -160,8 +160,13 @@ a core reset before ``reg_ack`` rose        Performed after the reset against th
 a request during a register-port reset      Not taken. ``reg_ack`` stays low until the port is
                                             out of reset and the core side is idle.
 a request cut by a register-port reset      Either performed once or not at all; the order is
-                                            free. ``reg_ack`` falls at the third ``reg_clk``
+                                            free. The core side takes it only before it has seen
+                                            the port's reset pin (release 1.2), never after the
+                                            reset. ``reg_ack`` falls at the third ``reg_clk``
                                             edge after the pin is first sampled low.
+a request cut by both resets together       Not performed after the core reset (release 1.2).
+                                            The core side may have performed it before, and the
+                                            core reset clears that effect.
 a request in the first cycle after a        Taken once the synchroniser has released the port,
 register-port reset ends                    two ``reg_clk`` cycles later, and completed.
 a request in the first cycle after a core   Performed in the first core cycle out of reset.

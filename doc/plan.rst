@@ -446,10 +446,14 @@ Both the assertion and the release of a reset pass the two synchroniser flip-flo
 registers are cleared from the second edge after the pin is first sampled low, and the outputs are
 zero from the third.
 
-At power-up both resets are asserted together, and ``core_rst_n`` must stay low until
-``reg_rst_n`` has been low for at least three ``reg_clk`` cycles. The port's registers power up
-unknown, and a core side that leaves reset before the port's reset has acted can take a random
-power-up request for a real one and perform one spurious register access.
+At power-up both reset pins must be asserted from the start, and each clock must run for at
+least three of its cycles during its own reset. From release 1.2 the two resets may then be
+released in either order or together. The port's registers power up unknown, including its
+request, so the core side keeps a block on register requests that holds from its own power-up
+reset until the port reset has acted (see below). A port reset pin that is first asserted only after
+the core side has left its power-up reset cannot help: the core side cannot tell a random power-up
+request from a real one. Release 1.1 had no block and required ``core_rst_n`` to stay low until
+``reg_rst_n`` had been low for three ``reg_clk`` cycles.
 
 A core reset alone clears the pipeline, the word phase, the estimator, every coefficient, weight,
 offset, gain and channel estimate, and the configuration registers. During it ``out_valid`` and
@@ -470,6 +474,52 @@ in progress is dropped at the port. The core side completes its half of the hand
 accepts no new request until the core side is idle again, which takes at most five ``reg_clk``
 cycles. The datapath and the estimator are unaffected. No port accepts a transfer while the logic
 behind it is in reset.
+
+Register requests are blocked at the core side from a port reset until the synchronised request has
+been seen low (release 1.2). The ``reg_rst_n`` pin has a second two-flop synchroniser on
+``core_clk``, beside the request's, and ``access_blocked`` is set while that synchroniser shows the
+pin low and cleared at the first edge that finds the pin high and the synchronised request low. The
+register file takes the synchronised request only while ``access_blocked`` is clear. Number the
+``reg_clk`` edges from P1, the first that samples the pin low, and the ``core_clk`` edges from C1,
+the first that samples it low:
+
+=====================  ==================================================================
+edge                   effect
+=====================  ==================================================================
+C1, C2                 the pin passes the core side's synchroniser
+C3                     ``access_blocked`` is set, within three core cycles of the pin
+P1, P2                 the pin passes the port's reset synchroniser
+P3                     the port's request falls, and ``reg_ack`` with it
+P4                     the held command is cleared, one edge after the request falls
+two core edges after   the synchronised request is low, and ``access_blocked`` clears at
+P3 and the release     the next edge that also finds the pin high
+=====================  ==================================================================
+
+A request that the core side takes before C3 was raised before the reset and is performed once.
+P3 comes at least 20 ns after the pin falls, so any later sight of the cut request is blocked. With
+a port reset of three cycles the pin can rise just after P3, and its synchroniser can then show the
+release one core cycle before the request's synchroniser shows the fall, so a block taken from the
+pin alone could open onto the cut request. Holding the block until the synchronised request is low
+closes that. The port raises its next request no earlier than the fifth ``reg_clk`` edge after the
+pin is first sampled high, and loads the held command on the same edge, so the core side never
+reads a partly cleared command.
+
+A core reset forces the synchronised request low, so it also clears the block once the pin is
+high, and a core reset alone behaves as in release 1.1. The core side keeps no state through its
+own reset, so a request whose ``reg_ack`` has not risen is still performed after it. The
+synchroniser of the pin and ``access_blocked`` have no reset of their own: the pin itself sets the
+block during the power-up reset. In test mode the pins still drive the resets directly.
+
+=================================================  ============  ======  =========================
+register (release 1.2)                             clock         reset   function
+=================================================  ============  ======  =========================
+``u_port.u_port_reset_sync.sync_first``            ``core_clk``  none    ``reg_rst_n``, first stage
+``u_port.u_port_reset_sync.sync_second``           ``core_clk``  none    second stage
+``u_port.access_blocked``                          ``core_clk``  none    block on register requests
+=================================================  ============  ======  =========================
+
+The only new crossing is the asynchronous ``reg_rst_n`` pin into ``core_clk``, through the two-flop
+synchroniser. The block then gates the synchronised request inside ``core_clk``.
 
 
 Test and clock gating
@@ -637,6 +687,49 @@ runs at a higher effort. Neither the testbench, the model nor the cases changed,
 bit-exact with the model as before. The outline was derived again from the new synthesis
 (53,765 cells) and is frozen with it: die 308.934 × 63.45 µm (19,602 µm²), core
 306.774 × 61.29 µm, held by the flow as before. The die-area limit of 20,609 µm² still holds.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 frees the release order of the two resets at power-up (Resets) by a functional ECO on
+release 1.1's signed-off layout. The frozen design's RTL, testbench, constraints and scripts stay
+as they are, so ``make`` still rebuilds release 1.1's layout byte for byte. The changes are
+patches in ``eco/``, which ``make eco-sources`` applies to a copy under the build folder: the
+register port and its connection at the top (``rtl.patch``), the testbench's new case
+(``tb.patch``), the four-state reset check's third order (``tb_reset_x.patch``) and one line of the
+shift-mode constraints (``constraints.patch``).
+
+The ECO is built in four steps:
+
+#. The patched RTL is synthesized with the frozen design's script and settings.
+#. ``eco/patch_netlist.py`` finds the new flip-flops and the register inputs that they reach
+   through gates, and copies those inputs' fan-in cones from the new netlist back to registers and
+   ports. No frozen gate is reused, so that none takes new loads.
+#. ``eco/patch_layout.tcl`` adds the cones to release 1.1's final database. The synchroniser goes
+   beside the request's first stage, and each gate that feeds a flip-flop goes beside it. Every
+   start cell is locked while the new cells are legalized. Repair is open to the new nets alone.
+   The new flip-flops are clocked from the nearest leaf of ``core_clk``'s tree and stitched into
+   chain 3 ahead of the request synchroniser's second stage, so no chain ends on a first stage.
+   Gates left driving nothing are swept, and the touched nets are routed again. Fill is put back
+   wherever no new cell stands.
+#. The layout is signed off with ``signoff/adccal_eco.toml``, whose ``[frozen]`` table starts
+   from release 1.1's final layout.
+
+The ECO's targets are the frozen figures below, on top of every target of release 1.1. The first
+three are hard. The bounds on added cells and rerouted nets are 10% over the trial ECO (run R28),
+because the router also moves neighbouring wires and repair adds buffers.
+
+==============================  ===============================================================
+figure                          target
+==============================  ===============================================================
+cells moved                     0
+cells resized                   0
+cells removed                   at most 104, and only the gates of the replaced cones that the
+                                configuration lists
+cells added                     at most 222 (trial 202)
+nets rerouted                   at most 600 (trial 546)
+clock tree                      only the three new flip-flops added as sinks
+==============================  ===============================================================
 
 Memories
 --------
