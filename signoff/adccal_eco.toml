@@ -79,3 +79,9 @@ reason = "it wraps the kit's clock-gate cell, whose latch model needs the delays
 patch = "eco/faults/unblocked_request.patch"
 build = "make eco-sources"
 fails = "bench"
+
+# The block's hold term taken out: the block ends as soon as the synchronised pin is released
+[[fault]]
+patch = "eco/faults/block_without_hold.patch"
+build = "make eco-sources"
+fails = "bench"
