@@ -151,7 +151,6 @@
 +                     address, HANDSHAKE_LIMIT));
 +    end else begin
 +      value = reg_rdata;
-+      reads_compared++;
 +      ok = 1'b1;
 +    end
 +
@@ -211,6 +210,7 @@
 +    // Read STEP back once the port is out of reset
 +    read_register(STEP_ADDRESS, step_after, ok);
 +    if (!ok) return;
++    reads_compared++;
 +    $display("phase short port reset: STEP reads %h, %h before the write", step_after, step_before);
 +    if (step_after !== step_before)
 +      fail($sformatf("cycle %0d: STEP reads %h, not %h: the write cut by the short port reset was performed",
