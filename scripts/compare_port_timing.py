@@ -21,11 +21,25 @@ GROUPS = [
 # Case analysis holds these in both modes, so neither the block nor its model times them.
 STATIC = {"scan_en", "test_mode"}
 
-# Comparisons reported but not held to the bound. In functional mode the resets are bound
-# from the pin to the first synchroniser stage with -ignore_clock_latency, and a Liberty
-# check counts from the clock pin, so the model's arc carries the clock latency that the
-# bound leaves out.
-UNJUDGED = {("func", "resets", "setup"): "a latency-free bound, which a Liberty check cannot hold"}
+# Comparisons reported but not held to the bound. Where a mode's constraints bound a reset pin
+# to its synchroniser with -ignore_clock_latency (the functional mode, and release 1.2's shift
+# mode), a Liberty check still counts from the clock pin, so the model's arc carries the clock
+# latency that the bound leaves out.
+LATENCY_FREE = "a latency-free bound, which a Liberty check cannot hold"
+RESET_BOUND = re.compile(r"^\s*set_max_delay\b.*-ignore_clock_latency.*-from \[get_ports [^\]]*(core_rst_n|reg_rst_n)")
+
+
+def unjudged_checks(folder, modes):
+    """The comparisons of each mode that its constraints put beyond a Liberty check."""
+    unjudged = {}
+    for mode in modes:
+        path = os.path.join(folder, f"constraints_{mode}.sdc")
+        if not os.path.isfile(path):
+            continue
+        with open(path) as file:
+            if any(RESET_BOUND.match(line) for line in file):
+                unjudged[(mode, "resets", "setup")] = LATENCY_FREE
+    return unjudged
 
 
 def group_of(port):
@@ -71,6 +85,7 @@ def main():
 
     failures = []
     unjudged = 0
+    unjudged_by_mode = unjudged_checks(args.folder, args.modes.split())
     output = []
     timed_somewhere = set()
     all_ports = set()
@@ -143,7 +158,7 @@ def main():
 
             # Hold each difference to the bound
             for (group, check), (difference, port, flat_slack, model_slack) in sorted(worst.items()):
-                reason = UNJUDGED.get((mode, group, check))
+                reason = unjudged_by_mode.get((mode, group, check))
                 if args.bound is None:
                     continue
                 if reason:
