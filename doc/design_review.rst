@@ -153,22 +153,22 @@ DR-25  high      At the shortest port reset the pin can rise     The core side's
                  just after the port clears its request, and a   its own synchronised request has     run (both resets and
                  block taken from the pin alone can open while   been seen low. The specification's   a two-edge port
                  the request's synchroniser still shows the      Resets section derives the edges.    reset), the ECO's
-                 cut request. The held command is cleared one                                         faults, R29
+                 cut request. The held command is cleared one                                         faults, R30
                  ``reg_clk`` edge after the request falls.
 DR-26  high      The release order at power-up can be freed,     Both pins are asserted from          four-state reset
                  but not the assertion: a port reset first       power-up, stated in the              check in three
                  asserted after the core has left its reset      specification and the integration    orders on the ECO's
-                 cannot be told from a real request.             notes.                               netlist, R29
+                 cannot be told from a real request.             notes.                               netlist, R30
 DR-27  medium    A reset-order test built on random power-up     A deterministic case through the     ``eco-bench-fails``
                  state cannot fail on release 1.1: RTL runs      ports in the ``reg_reset`` run: a    (fails on release
                  start from zeros and a random start reaches a   STEP write met by both resets, read  1.1), the ECO's
-                 checked register about once in a hundred.       back at its reset value.             faults, R29
+                 checked register about once in a hundred.       back at its reset value.             faults, R30
 DR-28  medium    "Never performed twice" would contradict        The rows are kept: a request whose   ``core_reset`` run
-                 release 1.1's rows for a core reset alone.      ``reg_ack`` has not risen is         on the ECO, R29
+                 release 1.1's rows for a core reset alone.      ``reg_ack`` has not risen is         on the ECO, R30
                                                                  performed after a core reset alone.
 DR-29  medium    Frozen-figure bounds fixed before the run       The bounds come from the trial ECO   ECO sign-off frozen
                  would be missed through rerouted neighbours     (202 cells added, 546 nets           check and goals, R28,
-                 and repair buffers.                             rerouted) with 10% margin.           R29
+                 and repair buffers.                             rerouted) with 10% margin.           R30
 =====  ========  ==============================================  ===================================  =====================
 
 The budgets that the review recomputed and found to hold are derived in the specification: the

@@ -190,7 +190,7 @@ eco-handoff: $(ECO_BUILD)/6_final.gds
 	$(MAKE) --no-print-directory handoff $(ECO_VIEW_ARGS)
 
 eco-final-image: $(ECO_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory final-image floorplan-image $(ECO_VIEW_ARGS)
+	$(MAKE) --no-print-directory runs/layout.png floorplan-image $(ECO_VIEW_ARGS)
 
 .PHONY: eco-own-checks eco-signoff eco-verify
 

@@ -35,6 +35,10 @@ R23    2b8ba5c   sign-off, release 1.1       +20.9 ps          0     +8.5 ps  6 
 R24    2b8ba5c   sign-off, --record          +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
 R25    2b8ba5c   sign-off, --release         +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
 R26    2b8ba5c   sign-off, clean checkout    +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
+R27    2b8ba5c   hand-off views, 1.1 layout  +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r13_views.rst
+R28    ECO       ECO layout trials           +13.4 ps (flow)   0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
+R29    ECO       sign-off, ECO               -4.16 ns (shift)  —     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
+R30    ECO       sign-off, ECO, --record     +20.9 ps          0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
 =====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -71,6 +75,16 @@ on R24's layout, which is the layout of release 1.1 (commit 5d77b90): SIGNOFF PA
 check passing. R26 ran ``make signoff`` on a fresh clone of 5d77b90 with an empty build folder and
 four threads: it rebuilt R24's final DEF byte for byte and gave SIGNOFF PASS with the record check
 passing, and every own check passed.
+
+R27 renewed the hand-off views on release 1.1's layout: the GDS with fixed header times, the
+timing models checked at TT, and the port-register check on the sign-off's clock arrival. R28 to
+R30 ran release 1.2's ECO on release 1.1's final layout. Their RTL column reads ECO: release 1.1's
+RTL (2b8ba5c) with ``eco/rtl.patch`` applied. R28 made three layouts on a scratch build folder
+and its row gives the committed script's, with the flow's own timing. R29 was the first sign-off
+of the ECO, which failed on a shift-mode path from ``reg_rst_n`` into the new synchroniser, and R30
+ran it with ``--record`` after the ECO's shift constraints cut that path: SIGNOFF PASS. The ECO
+reroutes only the touched nets and their neighbours, so no global route ran and the overflow
+column is empty.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.

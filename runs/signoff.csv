@@ -15,3 +15,19 @@ adccal,setup_slack_ns,0.020879
 adccal,synth_cells,53765
 adccal,timed_endpoints,34206
 adccal,wire_length_um,298732
+adccal_eco,bench_cycles,30267
+adccal_eco,bench_latency_cycles,14
+adccal_eco,bench_samples_per_cycle,4
+adccal_eco,cell_area_um2,8475.3
+adccal_eco,core_area_um2,18802.2
+adccal_eco,die_area_um2,19601.9
+adccal_eco,excepted_endpoints,330
+adccal_eco,exceptions,17
+adccal_eco,hold_slack_ns,0.008473
+adccal_eco,max_delays_ns,7
+adccal_eco,period_ns,1
+adccal_eco,power_mw,39.8222
+adccal_eco,setup_slack_ns,0.020879
+adccal_eco,synth_cells,53241
+adccal_eco,timed_endpoints,34220
+adccal_eco,wire_length_um,300948
