@@ -6,17 +6,20 @@ the down-converter, with its own clock trees, power grid and scan chains. These 
 the chip's top-level owner, what the block expects around it and what its views carry. The ports
 and registers are in the ADCCAL interface, and the behaviour in the ADCCAL specification.
 
-Every figure below comes from release 1.1, whose layout is the one of run R24 (see Runs), built
-from commit 9ccfc4e. The sign-off figures are R24's, the view figures come from ``make handoff`` on
-that layout, and the sample-pin, port-register and scan figures come from the project's own checks
-on the same layout. The model check at TT and the port-register figures come from release 1.2's
-checks, which were run on the same layout. Release 1.0's notes, for the layout of run R14, are in
-its commit 10bcb11.
+Every figure below comes from release 1.2, whose layout is release 1.1's (run R24) with the
+functional ECO of run R30 on it (see Runs). The sign-off figures are R30's, the view figures come
+from ``make eco-handoff`` on that layout, and the sample-pin, port-register and scan figures come
+from the project's own checks on the same layout (``make eco-own-checks``). The ECO changed 306
+cells near the register port and left the outline, the pins and the grid as they were, so every
+view figure moved by under 2 ps except the resets' setup requirement. Release 1.1's and release
+1.0's notes, for the layouts of runs R24 and R14, are in their release commits 5d77b90 and
+10bcb11.
 
 Hand-off set
 ------------
 
-``make handoff`` writes the set from the final layout into ``build/adccal/handoff``. It checks the
+``make eco-handoff`` writes release 1.2's set from the ECO's final layout into
+``build/adccal_eco/handoff`` (``make handoff`` writes release 1.1's into ``build/adccal/handoff``). It checks the
 timing models against flat timing of the block, and lists every file with its size and SHA-256 in
 ``MANIFEST.txt``, together with the commit that it was built from and whether the tree held
 uncommitted changes. Take the set from one run only, and compare the manifest's hashes when you
@@ -62,7 +65,7 @@ edges. Lane k of ``in_data`` enters over the k-th quarter of the datapath region
 ``out_data`` leaves over the same quarter, so the converter's and the down-converter's lanes line
 up with the block's without crossing. Every ``in_data`` and ``out_data`` pin has its port buffer
 within 5 µm and its register within 10 µm of the pin (ADCCAL specification, Floorplan). In the
-layout of run R24 the farthest port buffer is 1.60 µm from its pin on ``in_data`` and 1.81 µm on
+layout of run R30 the farthest port buffer is 1.60 µm from its pin on ``in_data`` and 1.81 µm on
 ``out_data``, and the farthest register 2.05 µm and 2.76 µm. ``core_clk`` enters at the middle of
 the south edge. The register port, its clock, the resets and the scan pins are on the west edge.
 The east edge has no pins.
@@ -98,11 +101,11 @@ macros.
 
 The specification allows 3% of static IR drop on each rail for the whole path from the chip's
 supply to the cells. Fed at its own M9 straps as ideal sources, the block drops 0.69% (4.81 mV) on
-VDD and 0.77% (5.4 mV) on VSS, both worst at the waveform bank ``u_wave/u_bank1`` (run R24, with
+VDD and 0.77% (5.4 mV) on VSS, both worst at the waveform bank ``u_wave/u_bank1`` (run R30, with
 the workload's activity and 2.5 mW for each waveform bank and 1.5 mW for each other memory). That
 leaves 2.31% on VDD and 2.23% on VSS for the chip's grid down to the block's straps.
 
-The workload run gives an estimated 39.81 mW at TT (23.64 mW of it in the memories, whose power is
+The workload run gives an estimated 39.82 mW at TT (23.64 mW of it in the memories, whose power is
 what their Liberty and the specification's figures state, so it is an estimate).
 
 Clocks
@@ -111,22 +114,23 @@ Clocks
 ``core_clk`` is the converter's word clock at 1.0 GHz, and ``reg_clk`` the register-port clock at
 100 MHz, asynchronous to it. Both must run while their resets are held. The trees are built in the
 block. The sign-off timing measures the mean insertion delay at the registers below, a skew of
-25.7 ps across ``core_clk``'s registers at SS and a worst clock slew of 25.0 ps at TT (run R24).
-The project's port-register check on R24's layout gives the range at the registers that meet the
-ports. Their skew is 5.4 ps (SS) and 4.9 ps (FF) on ``core_clk``, and 0.6 ps (SS) and 0.8 ps (FF)
-on ``reg_clk``.
+26.0 ps across ``core_clk``'s registers at SS and a worst clock slew of 25.0 ps at TT (run R30).
+The project's port-register check on R30's layout gives the range at the registers that meet the
+ports. Their skew is 5.0 ps (SS) and 4.7 ps (FF) on ``core_clk``, and 0.6 ps (SS) and 0.8 ps (FF)
+on ``reg_clk``. The check counts 115 ``core_clk`` port registers, because the first stage of the
+ECO's synchroniser of ``reg_rst_n`` is one.
 
 ==========  =========  =========  =========================  =========================
 clock       mean, SS   mean, FF   port registers, SS         port registers, FF
 ==========  =========  =========  =========================  =========================
-core_clk    203.1 ps   123.3 ps   199.0 to 204.4 ps          121.3 to 126.2 ps
-reg_clk     59.5 ps    36.7 ps    59.2 to 59.8 ps            36.3 to 37.1 ps
+core_clk    203.7 ps   123.8 ps   200.6 to 205.6 ps          122.5 to 127.2 ps
+reg_clk     59.4 ps    36.7 ps    59.0 to 59.6 ps            36.2 to 37.0 ps
 ==========  =========  =========  =========================  =========================
 
 That check reads the hand-off SPEF and takes each register's clock arrival midway between its
 early and late arrival, as the sign-off timing does, so its arrivals agree with the sign-off's
 within 0.1 ps at every port register. The sign-off's port-skew check puts every port register of
-``core_clk`` within 4.0 ps of the mean in the table at SS and 2.9 ps at FF.
+``core_clk`` within 3.1 ps of the mean in the table at SS and 3.4 ps at FF.
 
 The models carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, at each
 table's first point:
@@ -134,10 +138,10 @@ table's first point:
 ========  ======  ======  ======  ======  ======
 clock     corner  edge    early   late    spread
 ========  ======  ======  ======  ======  ======
-core_clk  SS      rise    177.03  235.21  58.18
-reg_clk   SS      rise    47.28   50.98   3.70
-core_clk  FF      rise    106.74  143.23  36.49
-reg_clk   FF      rise    30.53   33.01   2.48
+core_clk  SS      rise    177.19  235.59  58.40
+reg_clk   SS      rise    47.17   50.88   3.71
+core_clk  FF      rise    106.91  143.42  36.51
+reg_clk   FF      rise    30.47   32.94   2.47
 ========  ======  ======  ======  ======  ======
 
 Balance the top's converter and down-converter clocks to this latency, or add the hold delay that
@@ -148,8 +152,8 @@ Port timing
 
 The port budgets of the block's constraints are 400 ps of input delay and 450 ps of output delay
 on the sample ports, and 5 ns each way on the register port, all counted from the clock arrival at
-the register nearest the mean of the tree. In the sign-off timing of run R24 at SS the block meets
-them with 138.9 ps on ``in_valid``, 351.4 ps on ``out_data`` and 372.9 ps on ``out_valid``. The
+the register nearest the mean of the tree. In the sign-off timing of run R30 at SS the block meets
+them with 139.0 ps on ``in_valid``, 351.6 ps on ``out_data`` and 373.2 ps on ``out_valid``. The
 sign-off lists each register by its worst path, and the worst setup path into every ``in_data``
 register starts at ``in_valid``, so it gives no setup slack for ``in_data`` itself.
 
@@ -160,26 +164,28 @@ requirement counts from the clock pin's edge, so it includes the insertion delay
 ==========  ======  ============  ===========  ============  ===========
 inputs      clock   setup at SS   hold at SS   setup at FF   hold at FF
 ==========  ======  ============  ===========  ============  ===========
-in_data     core    24.49         66.71        -14.91        65.52
-in_valid    core    221.29        35.94        93.92         35.80
-reg_*       reg     354.47        8.56         165.64        13.98
-scan_in     both    43.33         116.20       14.96         88.40
-resets      both    42.04         none         14.88         none
+in_data     core    23.28         68.20        -15.98        66.56
+in_valid    core    219.62        36.89        92.64         36.33
+reg_*       reg     354.29        8.32         165.59        13.89
+scan_in     both    42.95         117.49       14.56         89.46
+resets      both    65.93         none         24.45         none
 ==========  ======  ============  ===========  ============  ===========
 
 ===========  ======  ================  ================
 outputs      clock   late / early, SS  late / early, FF
 ===========  ======  ================  ================
-out_data     core    333.42 / 303.21   187.07 / 171.33
-out_valid    core    314.51 / 295.76   181.86 / 172.81
-reg_*        reg     217.98 / 172.28   109.12 / 90.17
-scan_out     both    390.79 / 189.05   212.69 / 100.73
+out_data     core    334.64 / 304.84   188.07 / 172.62
+out_valid    core    315.69 / 296.93   182.81 / 173.83
+reg_*        reg     218.68 / 171.87   109.41 / 89.98
+scan_out     both    391.96 / 188.85   213.67 / 100.60
 ===========  ======  ================  ================
 
 The scan ports' figures come from the shift models. The functional constraints cut hold on the
 resets, so the functional models carry no hold check there. At SS the input pins' capacitance is
-0.6016 to 0.6451 fF on ``in_data``, 0.6147 fF on ``in_valid``, 0.9152 to 4.9351 fF on the register
-port, 1.6715 to 5.3877 fF on the resets and 1.2601 to 6.4169 fF on ``scan_in``.
+0.6016 to 0.6451 fF on ``in_data``, 0.6147 fF on ``in_valid``, 0.9113 to 4.9351 fF on the register
+port, 1.673 to 5.3878 fF on the resets and 1.2601 to 6.3927 fF on ``scan_in``. The resets' setup
+requirement grew from 42.04 to 65.93 ps at SS in release 1.2, because ``reg_rst_n`` now also
+reaches the core side's synchroniser of it.
 
 Timing models
 -------------
@@ -220,9 +226,14 @@ What the views leave out or estimate
   longer applies.
 - In functional mode the resets are bound from the pin to the first synchroniser stage by a
   1,000 ps maximum delay that ignores clock latency. A Liberty check counts from the clock pin, so
-  with ideal edges the models give ``core_rst_n`` 179.47 ps (SS), 135.27 ps (TT) and 110.27 ps
-  (FF) more setup slack than that bound has. The flat block meets the bound at SS with 589.8 ps
-  to spare on ``core_rst_n`` and 830.4 ps on ``reg_rst_n`` (run R24).
+  with ideal edges the models give ``core_rst_n`` 180.12 ps (SS), 135.75 ps (TT) and 110.68 ps
+  (FF) more setup slack than that bound has. The flat block meets the bound at SS with 579.5 ps
+  to spare on ``core_rst_n``, 807.0 ps on ``reg_rst_n`` into its own synchroniser and 840.9 ps
+  into the core side's (run R30).
+- Release 1.2's shift-mode constraints bound ``reg_rst_n`` to the core side's synchroniser by
+  6,000 ps from the pin's 5,000 ps input delay, also ignoring clock latency, so the shift models
+  give ``reg_rst_n`` 175.59 ps (SS), 134.44 ps (TT) and 111.13 ps (FF) more setup slack than that
+  bound has, and the model check leaves the resets' setup unjudged in shift mode too.
 - ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so no model times them.
   Keep them static at the top, as the interface requires.
 - The layout tool leaves path exceptions with ``-through`` or ``-to`` out of a model. The block's
@@ -252,7 +263,11 @@ without a bound.
 The tables give the largest difference in each port group as setup / hold, model minus flat in ps,
 over both modes. A positive figure is optimism of the model. The scan ports are timed in shift mode
 only, and the resets' figures are those of shift mode, because their functional-mode bound is not
-judged.
+judged. The tables below are release 1.1's check, on R24's layout (run R27). Release 1.2's check,
+``make eco-handoff`` on R30's layout, passed with its largest judged difference +1.24 ps on
+``scan_in[0]`` in shift mode at TT, and every group but the resets within 0.02 ps of the tables. It leaves
+the resets' setup unjudged in both modes, because release 1.2 bounds them without clock latency in
+shift mode too.
 
 With ideal edges:
 
@@ -322,11 +337,12 @@ Test
 ----
 
 Scan is full, with eight chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``core_clk``
-and chain 7 on ``reg_clk``. In R24's layout chain 0 holds 1,180 flip-flops, chains 1 to 6 hold
-1,181 each and the register-port chain 85, which makes 8,351 in all. Raise ``test_mode`` and
+and chain 7 on ``reg_clk``. In R30's layout chain 0 holds 1,180 flip-flops, chain 3 holds 1,184
+(release 1.2 added the three flip-flops of the block on register requests there), chains 1, 2 and
+4 to 6 hold 1,181 each and the register-port chain 85, which makes 8,354 in all. Raise ``test_mode`` and
 ``scan_en`` to shift, with both clocks at 10 ns. The scan flip-flops have only an inverted output,
-so a chain may invert its data, as ``scripts/scan_chains.py`` reports for each chain. Chain 0
-passes its data in phase and the other seven invert it. With ``test_mode`` low every ``scan_out``
+so a chain may invert its data, as ``scripts/scan_chains.py`` reports for each chain. Chains 0
+and 3 pass their data in phase and the other six invert it. Chain 3 inverted in release 1.1. With ``test_mode`` low every ``scan_out``
 is held low.
 
 Latency
