@@ -265,9 +265,9 @@ over both modes. A positive figure is optimism of the model. The scan ports are 
 only, and the resets' figures are those of shift mode, because their functional-mode bound is not
 judged. The tables below are release 1.1's check, on R24's layout (run R27). Release 1.2's check,
 ``make eco-handoff`` on R30's layout, passed with its largest judged difference +1.24 ps on
-``scan_in[0]`` in shift mode at TT, and every group but the resets within 0.02 ps of the tables. It leaves
-the resets' setup unjudged in both modes, because release 1.2 bounds them without clock latency in
-shift mode too.
+``scan_in[0]`` in shift mode at TT, and every group but the resets within 0.02 ps of the tables. It
+leaves the resets' setup unjudged in both modes, because release 1.2 bounds them without clock
+latency in shift mode too.
 
 With ideal edges:
 
