@@ -19,12 +19,12 @@ Hand-off set
 ------------
 
 ``make eco-handoff`` writes release 1.2's set from the ECO's final layout into
-``build/adccal_eco/handoff`` (``make handoff`` writes release 1.1's into ``build/adccal/handoff``). It checks the
-timing models against flat timing of the block, and lists every file with its size and SHA-256 in
-``MANIFEST.txt``, together with the commit that it was built from and whether the tree held
-uncommitted changes. Take the set from one run only, and compare the manifest's hashes when you
-copy it. The GDS is written with zero time stamps in its library and structure headers, so a
-rebuild from the same layout gives the same GDS hash.
+``build/adccal_eco/handoff`` (``make handoff`` writes release 1.1's into ``build/adccal/handoff``).
+It checks the timing models against flat timing of the block, and lists every file with its size and
+SHA-256 in ``MANIFEST.txt``, together with the commit that it was built from and whether the tree
+held uncommitted changes. Take the set from one run only, and compare the manifest's hashes when you
+copy it. The GDS is written with zero time stamps in its library and structure headers, so a rebuild
+from the same layout gives the same GDS hash.
 
 =============================  ================================================================
 file                           contents
@@ -338,12 +338,12 @@ Test
 
 Scan is full, with eight chains: ``scan_in[i]`` to ``scan_out[i]``, chains 0 to 6 on ``core_clk``
 and chain 7 on ``reg_clk``. In R30's layout chain 0 holds 1,180 flip-flops, chain 3 holds 1,184
-(release 1.2 added the three flip-flops of the block on register requests there), chains 1, 2 and
-4 to 6 hold 1,181 each and the register-port chain 85, which makes 8,354 in all. Raise ``test_mode`` and
-``scan_en`` to shift, with both clocks at 10 ns. The scan flip-flops have only an inverted output,
-so a chain may invert its data, as ``scripts/scan_chains.py`` reports for each chain. Chains 0
-and 3 pass their data in phase and the other six invert it. Chain 3 inverted in release 1.1. With ``test_mode`` low every ``scan_out``
-is held low.
+(release 1.2 added the three flip-flops of the block on register requests there), chains 1, 2 and 4
+to 6 hold 1,181 each and the register-port chain 85, which makes 8,354 in all. Raise ``test_mode``
+and ``scan_en`` to shift, with both clocks at 10 ns. The scan flip-flops have only an inverted
+output, so a chain may invert its data, as ``scripts/scan_chains.py`` reports for each chain. Chains
+0 and 3 pass their data in phase and the other six invert it. Chain 3 inverted in release 1.1. With
+``test_mode`` low every ``scan_out`` is held low.
 
 Latency
 -------
