@@ -155,3 +155,39 @@ configuration. The ``reg_reset`` run alone fails, first on
 ``STEP reads 1f1f3f3f, not its reset value 0: the write was performed after the core reset``. The
 ECO's two faults take the block out of ``eco/rtl.patch`` and its hold term out, and each fails the
 bench.
+
+Release runs (R31, R32)
+-----------------------
+
+R31 ran ``signoff run signoff/adccal_eco.toml --release`` on R30's layout, which is the layout of
+release 1.2 (commit 132e6fd): SIGNOFF PASS, 31 passed, with the record check matching 18 of 18
+figures and antenna, rebuilt and levels not applicable.
+
+R32 ran ``make signoff`` on a fresh clone of 132e6fd with an empty build folder and four threads.
+It rebuilt release 1.1's final DEF byte for byte (SHA-256 beginning 3541d74b), and the ECO's final
+DEF byte for byte as R30's (beginning 142eaba1). The fresh GDS of release 1.1's layout has the
+same hash as the two builds of run R27 (beginning 4e44efbe).
+
+.. code-block:: text
+
+   SIGNOFF PASS adccal: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   Own checks passed: scan-shift reset-x vt-share start-utilization port-clock-skew update-loop-slack floorplan
+   SIGNOFF PASS adccal_eco: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   Own checks passed: scan-shift eco-reset-x vt-share start-utilization port-clock-skew update-loop-slack floorplan
+
+The lock is not applicable outside the working checkout, where it passes for both configurations.
+The ECO's record check matched 18 of 18. ``make eco-handoff`` in the same clone passed its
+timing-model check, and its manifest names 132e6fd with a clean tree. Every file of the set,
+the GDS included, hashes the same as the set built in the working checkout.
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of 132e6fd in 23 minutes, with the
+ECO's design, bench, coverage and mutant checks on the patched copy beside the base's.
+
+Not run or left open
+--------------------
+
+- No mutant of the new draw falls in the block's logic, so the block is tested by the two reset
+  cases of the bench and the two faults alone.
+- The special-net splice that would keep the router to the touched nets was not used. The router
+  rerouted 139 neighbours, within the bound.
+- The layout tool's own ECO command, which takes a new netlist onto a routed design, was not tried.

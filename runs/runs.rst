@@ -39,6 +39,8 @@ R27    2b8ba5c   hand-off views, 1.1 layout  +20.9 ps          0     +8.5 ps  6 
 R28    ECO       ECO layout trials           +13.4 ps (flow)   0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
 R29    ECO       sign-off, ECO               -4.16 ns (shift)  —     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
 R30    ECO       sign-off, ECO, --record     +20.9 ps          0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
+R31    ECO       sign-off, ECO, --release    +20.9 ps          0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
+R32    ECO       sign-off, clean checkout    +20.9 ps          0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
 =====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -82,7 +84,11 @@ R30 ran release 1.2's ECO on release 1.1's final layout. Their RTL column reads 
 RTL (2b8ba5c) with ``eco/rtl.patch`` applied. R28 made three layouts on a scratch build folder
 and its row gives the committed script's, with the flow's own timing. R29 was the first sign-off
 of the ECO, which failed on a shift-mode path from ``reg_rst_n`` into the new synchroniser, and R30
-ran it with ``--record`` after the ECO's shift constraints cut that path: SIGNOFF PASS. The ECO
+ran it with ``--record`` after the ECO's shift constraints bounded that path: SIGNOFF PASS. R31 ran
+the release bars on R30's layout, which is the layout of release 1.2 (commit 132e6fd): SIGNOFF
+PASS with the record check passing. R32 ran ``make signoff`` on a fresh clone of 132e6fd with an
+empty build folder and four threads: it rebuilt R24's final DEF and R30's ECO layout byte for byte,
+and both configurations gave SIGNOFF PASS with every own check passing. The ECO
 reroutes only the touched nets and their neighbours, so no global route ran and the overflow
 column is empty.
 
