@@ -1,6 +1,10 @@
 # ADCCAL build
 
 include flow/config.mk
+# The 1.1 GHz grade's settings, for a sub-make that builds the grade with the stage rules below
+ifeq ($(GRADE),adccal_1g1)
+include grade/config.mk
+endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
@@ -536,6 +540,7 @@ signoff-quick: $(BUILD_DIR)/6_final.gds
 
 include scripts/checks.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # Cells, flip-flops and area per unit of the synthesized netlist, and the RTL's largest operators
 unit-table: $(BUILD_DIR)/synth.v

@@ -8,7 +8,6 @@ synth = "build/adccal_eco/synth.v"
 def = "build/adccal_eco/6_final.def"
 gds = "build/adccal_eco/6_final.gds"
 
-# Behavioural models: the kit ships a stub or an OR-write model for these
 # Release 1.1's final layout is the start. The ECO adds cells and moves none. The cells
 # that it removes are the gates of the changed registers' old fan-in cones, which the copied
 # cones replace, listed from eco_removed.txt of the ECO's layout run. The clock tree gains
@@ -59,6 +58,7 @@ max = 222
 figure = "nets_rerouted"
 max = 600
 
+# Behavioural models: the kit ships a stub or an OR-write model for these
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
@@ -75,7 +75,8 @@ model = ["rtl/models/fakeram7_256x32.v"]
 name = "func"
 sdc = ["constraints/adccal_func.sdc"]
 
-# The shift constraints are patched: the port reset pin's new path into core_clk is cut
+# The shift constraints are patched: the port reset pin's new path into core_clk is bounded
+# to the pin's input delay plus one core period, and its hold is dropped
 [[mode]]
 name = "shift"
 sdc = ["build/adccal_eco/src/constraints/adccal_shift.sdc"]

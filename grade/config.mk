@@ -1,0 +1,28 @@
+# ADCCAL 1.1 GHz grade (adccal_1g1): the settings that differ from the base's, by stage.
+# A sub-make with GRADE=adccal_1g1 reads them after flow/config.mk, so that the base's
+# stage rules and scripts build the grade in a folder of its own. Every setting not named
+# here is the base's, the outline, the pins and the power grid among them.
+
+# Design
+export BUILD_DIR = build/adccal_1g1
+export FLOW_SDC = constraints/adccal_1g1_func.sdc
+export SHIFT_SDC = constraints/adccal_1g1_shift.sdc
+export FLOW_THREADS = 8
+
+# Synthesis: the base's threshold voltages, so that the synthesized area stays within the
+# fixed core. SYNTH_VT is not changed.
+
+# Floorplan and every stage behind it: super-low threshold cells join the library, for the
+# repair steps to swap onto the late paths. Flip-flops, latches and clock gates stay on the
+# base's flavours, so the clock tree's cells and the high-pass filter's sample line keep
+# their threshold, and the hold paths with them.
+export CELL_VT = LVT RVT SLVT
+export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* \
+                      *DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL \
+                      ICG*_ASAP7_75t_SL
+
+# Clock tree and the repairs behind it: more hold margin, since faster cells shorten the
+# hold paths too
+export CTS_HOLD_MARGIN = 10
+export ROUTE_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 8

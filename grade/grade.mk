@@ -1,0 +1,96 @@
+# Release 1.3: the 1.1 GHz grade (adccal_1g1), a new implementation of release 1.2's
+# patched RTL in release 1.2's outline and pins
+
+GRADE_LEVEL := adccal_1g1
+GRADE_BUILD := build/adccal_1g1
+GRADE_STAMPS := $(GRADE_BUILD)/stamps
+GRADE_FUNC_SDC := constraints/adccal_1g1_func.sdc
+GRADE_SHIFT_SDC := constraints/adccal_1g1_shift.sdc
+GRADE_SIGNOFF_THREADS := 8
+
+# The base's stage rules, run by a sub-make that reads grade/config.mk. The grade's
+# synthesis is built here and taken as built there.
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_LEVEL) -o $(GRADE_BUILD)/synth.v
+
+.PHONY: grade-synth grade-floorplan grade-global grade-place grade-cts grade-grt grade-route \
+        grade-eco grade-finish grade-gds grade-final-image grade-ci grade-verify grade-ci-flow \
+        grade-spef grade-handoff grade-signoff
+
+ifeq ($(GRADE),)
+
+# The grade's synthesis is release 1.2's: the patched RTL against release 1.2's functional
+# constraints. Against the grade's 909 ps, synthesis upsized to 7,713 um2 and a start of
+# 54.2%, over the fixed core's budget, so the speed comes from the layout.
+$(GRADE_BUILD)/synth.v: $(ECO_BUILD)/synth.v
+	@mkdir -p $(GRADE_BUILD)
+	rm -rf $(GRADE_BUILD)/synth_stages
+	cp -r $(ECO_BUILD)/synth_stages $(GRADE_BUILD)/synth_stages
+	cp $(ECO_BUILD)/synth.log $(ECO_BUILD)/synth_cells.txt $(GRADE_BUILD)/
+	cp $< $@
+	cat $(GRADE_BUILD)/synth_cells.txt
+
+grade-synth: $(GRADE_BUILD)/synth.v
+
+grade-floorplan: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) floorplan
+
+grade-global: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) global
+
+grade-place: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) place
+
+grade-cts: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) cts
+
+grade-grt: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) grt
+
+grade-route: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) route
+
+grade-eco: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) eco
+
+grade-finish: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) finish
+
+grade-gds: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) gds
+
+grade-final-image: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) final-image
+
+# Continuous integration: the grade's lock and design checks, and its flow through global
+# placement with the flow checks, the floorplan check, the proof against release 1.2's patched
+# RTL and the early sign-off. The grade's RTL is release 1.2's patched copy, whose bench,
+# coverage and mutants eco-verify runs, so they do not run twice.
+grade-ci: grade-verify grade-ci-flow
+
+grade-verify:
+	signoff run signoff/adccal_1g1.toml --only lock,design -j $(CI_THREADS) --out build/signoff/ci_1g1
+
+grade-ci-flow: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) global
+	$(GRADE_MAKE) ci-checks
+	$(GRADE_MAKE) check-floorplan CHECK_DEF=$(GRADE_BUILD)/3_1_global.def
+	$(GRADE_MAKE) equiv RTL_DIR=$(ECO_SOURCES)/rtl RTL_FILES="$(ECO_RTL_FILES)"
+	signoff run signoff/adccal_1g1.toml --early $(GRADE_BUILD)/3_1_global.def
+
+# Hand-off views and set of the grade, with the base's view and model-check rules
+grade-spef: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) $(GRADE_BUILD)/views/$(DESIGN_TOP).spef
+
+grade-handoff: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) handoff
+
+# Sign-off of the grade's layout, then its own checks
+GRADE_SIGNOFF_STATUS := $(GRADE_BUILD)/signoff_status.txt
+
+grade-signoff: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) gds final-image
+	signoff run signoff/adccal_1g1.toml -j $(GRADE_SIGNOFF_THREADS) $(SIGNOFF_ARGS); echo "grade-signoff $$?" > $(GRADE_SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory grade-own-checks; echo "grade-own-checks $$?" >> $(GRADE_SIGNOFF_STATUS)
+	@cat $(GRADE_SIGNOFF_STATUS); ! grep -qv ' 0$$' $(GRADE_SIGNOFF_STATUS)
+
+endif
