@@ -8,7 +8,7 @@ endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
-.PHONY: synth floorplan global place image ci ci-verify cases ci-flow ci-checks equiv early \
+.PHONY: synth floorplan global place image ci ci-verify cases ci-flow ci-flows ci-checks equiv early \
         check-floorplan check-floorplan-fails ci-checks-fails clean-flow FORCE
 
 STAMPS := $(BUILD_DIR)/stamps
@@ -40,8 +40,10 @@ $(BUILD_DIR)/synth.v: $(STAMPS)/synth.hash
 synth: $(BUILD_DIR)/synth.v
 
 # Floorplan, pins, taps, power grid and scan flops
-FLOORPLAN_SCRIPTS := flow/setup.tcl flow/floorplan.tcl flow/strip.tcl flow/scan_swap.tcl \
-                     flow/macros.tcl flow/regions.tcl flow/pins.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PIN_SCRIPT ?= flow/pins.tcl
+FLOORPLAN_SCRIPTS := flow/setup.tcl $(FLOORPLAN_SCRIPT) flow/strip.tcl flow/scan_swap.tcl \
+                     flow/macros.tcl flow/regions.tcl $(PIN_SCRIPT) flow/pdn.tcl
 FLOORPLAN_SETTINGS := DESIGN_TOP DESIGN_MACROS CELL_VT CORE_UTILIZATION CORE_ASPECT CORE_WIDTH \
                       CORE_HEIGHT CORE_MARGIN REGION_WIDTHS LANE_GUIDES LANE_REGION_TYPE LANE_PATTERNS PORT_REGION_CLOCK PORT_REGION_UTILIZATION MACRO_HALO MACRO_PIN_CHANNEL \
                       MACRO_BANK_UPPER MACRO_BANK_LOWER MACRO_RAW MACRO_CORRECTED \
@@ -56,7 +58,7 @@ $(STAMPS)/floorplan.hash: $(BUILD_DIR)/synth.v FORCE
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.hash
 	@echo "Floorplan"
 	STAGE_INPUT=$(BUILD_DIR)/synth.v STAGE_OUTPUT=$(BUILD_DIR)/2_floorplan \
-	$(PNR_RUN) -log $(BUILD_DIR)/floorplan.log flow/floorplan.tcl > /dev/null 2>&1 \
+	$(PNR_RUN) -log $(BUILD_DIR)/floorplan.log $(FLOORPLAN_SCRIPT) > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/floorplan.log; exit 1; }
 	grep -E "^(Floorplan|Regions|Macro|Region|Scan)[ :]" $(BUILD_DIR)/floorplan.log
 
@@ -104,8 +106,12 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/3_place.odb flow/image.tcl
 place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/place.png
 image: $(BUILD_DIR)/place.png
 
-# Continuous integration: synthesis through global placement, then the checks
-ci: ci-verify eco-verify ci-flow
+# Continuous integration: the function checks, then synthesis through global placement and
+# the checks, of the base and of the 1.1 GHz grade side by side
+ci: ci-verify eco-verify grade-verify ci-flows
+
+ci-flows:
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow grade-ci-flow
 
 # Sign-off's function checks on the sources, and the generated cases against their generator
 CI_THREADS ?= 8
@@ -214,10 +220,11 @@ sizing-one:
 .PHONY: cts grt route eco finish gds views handoff check-timing-models check-timing-models-fails \
         final-image signoff signoff-quick
 
-CTS_SCRIPTS := flow/corners.tcl flow/strip.tcl flow/reports.tcl flow/stage_reports.tcl flow/cts.tcl
+CTS_SCRIPT ?= flow/cts.tcl
+CTS_SCRIPTS := flow/corners.tcl flow/strip.tcl flow/reports.tcl flow/stage_reports.tcl $(CTS_SCRIPT) $(CTS_EXTRA_SCRIPTS)
 CTS_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS MACRO_HALO PORT_BUFFER \
                 CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
-                CTS_MAX_SLEW CTS_NDR CTS_SETUP_MARGIN CTS_HOLD_MARGIN
+                CTS_MAX_SLEW CTS_NDR CTS_SETUP_MARGIN CTS_HOLD_MARGIN $(CTS_EXTRA_SETTINGS)
 
 $(STAMPS)/cts.hash: $(BUILD_DIR)/3_place.odb FORCE
 	$(call input_hash,$(BUILD_DIR)/3_place.def $(CTS_SCRIPTS) $(FLOW_SDC) $(SHIFT_SDC),$(CTS_SETTINGS))
@@ -225,9 +232,9 @@ $(STAMPS)/cts.hash: $(BUILD_DIR)/3_place.odb FORCE
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.hash
 	@echo "Clock trees"
 	STAGE_INPUT=$(BUILD_DIR)/3_place.odb STAGE_OUTPUT=$(BUILD_DIR)/4_cts \
-	$(PNR_RUN) -log $(BUILD_DIR)/cts.log flow/cts.tcl > /dev/null 2>&1 \
+	$(PNR_RUN) -log $(BUILD_DIR)/cts.log $(CTS_SCRIPT) > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/cts.log; exit 1; }
-	grep -E "^Memory clock" $(BUILD_DIR)/cts.log
+	grep -E "^(Memory clock|Port clock)" $(BUILD_DIR)/cts.log
 	cat $(BUILD_DIR)/cts_report.txt
 
 cts: $(BUILD_DIR)/4_cts.odb

@@ -26,3 +26,18 @@ export PNR_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* \
 export CTS_HOLD_MARGIN = 10
 export ROUTE_HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 8
+
+# Clock tree: the base's stage, then the port registers' leaves and the buffers above them
+# sized within the tree's buffers until the port registers' mean late arrival at SS, timed as
+# the stage times it, is release 1.1's at the same stage (make grade-port-arrival-reference)
+export CTS_SCRIPT = grade/flow/cts.tcl
+CTS_EXTRA_SCRIPTS = grade/flow/port_clock.tcl
+export CTS_PORT_ARRIVAL = 233.2
+export CTS_PORT_WINDOW = 1.0
+export CTS_PORT_SIZES = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+CTS_EXTRA_SETTINGS = CTS_PORT_ARRIVAL CTS_PORT_WINDOW CTS_PORT_SIZES
+
+# Floorplan: the base's, with every signal pin placed where release 1.2 has it, from a table
+# that scripts/pin_table.py writes from release 1.2's final layout (make grade-pin-table)
+export FLOORPLAN_SCRIPT = grade/flow/floorplan.tcl
+export PIN_SCRIPT = grade/flow/pins.tcl

@@ -37,7 +37,7 @@
   },
   {
    "port": "reg_clk",
-   "period_ns": 10.0,
+   "period_ns": 9.09,
    "target_ns": 10.0
   }
  ],

@@ -14,7 +14,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_LEVEL) -o $(GRADE_BUILD)
 
 .PHONY: grade-synth grade-floorplan grade-global grade-place grade-cts grade-grt grade-route \
         grade-eco grade-finish grade-gds grade-final-image grade-ci grade-verify grade-ci-flow \
-        grade-spef grade-handoff grade-signoff
+        grade-spef grade-handoff grade-signoff grade-path-classes grade-pin-table grade-port-arrival-reference
 
 ifeq ($(GRADE),)
 
@@ -32,7 +32,7 @@ $(GRADE_BUILD)/synth.v: $(ECO_BUILD)/synth.v
 grade-synth: $(GRADE_BUILD)/synth.v
 
 grade-floorplan: $(GRADE_BUILD)/synth.v
-	$(GRADE_MAKE) floorplan
+	$(GRADE_MAKE) $(GRADE_BUILD)/2_floorplan.odb
 
 grade-global: $(GRADE_BUILD)/synth.v
 	$(GRADE_MAKE) global
@@ -61,6 +61,19 @@ grade-gds: $(GRADE_BUILD)/synth.v
 grade-final-image: $(GRADE_BUILD)/synth.v
 	$(GRADE_MAKE) final-image
 
+# The port registers' mean late arrival on release 1.1's clock-tree database, which the
+# grade's clock-tree stage holds its own to (CTS_PORT_ARRIVAL in grade/config.mk)
+grade-port-arrival-reference: $(BUILD_DIR)/4_cts.odb
+	STAGE_INPUT=$(BUILD_DIR)/4_cts.odb FLOW_CORNERS="SS FF" \
+	$(PNR_RUN) -log $(GRADE_BUILD)/port_arrival_reference.log grade/flow/port_arrival.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(GRADE_BUILD)/port_arrival_reference.log; exit 1; }
+	@grep "^Port clock" $(GRADE_BUILD)/port_arrival_reference.log
+
+# The grade's pin table, written from release 1.2's final layout
+grade-pin-table: $(ECO_BUILD)/6_final.odb
+	python3 scripts/pin_table.py $(ECO_BUILD)/6_final.def --output grade/flow/pins.tcl \
+	    --source "release 1.2's final layout ($(ECO_BUILD)/6_final.def)"
+
 # Continuous integration: the grade's lock and design checks, and its flow through global
 # placement with the flow checks, the floorplan check, the proof against release 1.2's patched
 # RTL and the early sign-off. The grade's RTL is release 1.2's patched copy, whose bench,
@@ -76,6 +89,18 @@ grade-ci-flow: $(GRADE_BUILD)/synth.v
 	$(GRADE_MAKE) check-floorplan CHECK_DEF=$(GRADE_BUILD)/3_1_global.def
 	$(GRADE_MAKE) equiv RTL_DIR=$(ECO_SOURCES)/rtl RTL_FILES="$(ECO_RTL_FILES)"
 	signoff run signoff/adccal_1g1.toml --early $(GRADE_BUILD)/3_1_global.def
+
+# Worst setup slack by class of path (update loops, clock-gate enables, memory reads and
+# inputs, ports, crossings) on a stage of the grade, for the closure record
+GRADE_STAGE ?= 3_place
+
+grade-path-classes:
+	@mkdir -p $(GRADE_BUILD)/path_classes
+	CHECK_LAYOUT=$(GRADE_BUILD)/$(GRADE_STAGE).odb CHECK_CORNER=SS CHECK_SDC=$(GRADE_FUNC_SDC) \
+	CELL_VT="$(GRADE_CELL_VT)" $(PNR_RUN) -log $(GRADE_BUILD)/path_classes/$(GRADE_STAGE).log \
+	    scripts/path_classes.tcl > /dev/null 2>&1 || { tail -5 $(GRADE_BUILD)/path_classes/$(GRADE_STAGE).log; exit 1; }
+	@sed -n '/^Worst setup slack by class/,$$p' $(GRADE_BUILD)/path_classes/$(GRADE_STAGE).log | grep -v "^\[" \
+	    | tee $(GRADE_BUILD)/path_classes/$(GRADE_STAGE).txt
 
 # Hand-off views and set of the grade, with the base's view and model-check rules
 grade-spef: $(GRADE_BUILD)/synth.v
@@ -94,3 +119,5 @@ grade-signoff: $(GRADE_BUILD)/synth.v
 	@cat $(GRADE_SIGNOFF_STATUS); ! grep -qv ' 0$$' $(GRADE_SIGNOFF_STATUS)
 
 endif
+
+include grade/checks.mk

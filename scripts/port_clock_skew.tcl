@@ -63,6 +63,7 @@ dict for {name pin} $clock_pins {
 puts "Port registers: [dict size $clock_pins] clock pins, $macros of memories left out"
 
 # Judge each clock
+set means {}
 foreach clock [dict keys $bounds] {
     if {![dict exists $arrivals $clock]} {
         puts "FAIL: no port register on $clock"
@@ -73,6 +74,7 @@ foreach clock [dict keys $bounds] {
     set times [lmap entry $entries {lindex $entry 0}]
     set count [llength $times]
     set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+    dict set means $clock $mean
     lassign [lindex $entries 0] earliest earliest_name
     lassign [lindex $entries end] latest latest_name
     set deviation [expr {max($latest - $mean, $mean - $earliest)}]
@@ -87,6 +89,31 @@ foreach clock [dict keys $bounds] {
     if {$latest > $insertion_limit} {
         puts [format "FAIL: %s insertion delay %.1f ps is over %d ps" $clock $latest $insertion_limit]
         incr failures
+    }
+}
+
+# Hold the mean core_clk arrival near a reference, where make gives one for each corner
+set references [expr {[info exists ::env(CORE_ARRIVAL_REFERENCE)] ? $::env(CORE_ARRIVAL_REFERENCE) : ""}]
+if {$references ne ""} {
+    set window [expr {[info exists ::env(CORE_ARRIVAL_WINDOW)] ? $::env(CORE_ARRIVAL_WINDOW) : ""}]
+    if {[catch {dict get $references $corner} reference] || ![string is double -strict $reference]
+            || ![string is double -strict $window]} {
+        puts "FAIL: no core_clk arrival reference at $corner in \"$references\" with window \"$window\""
+        incr failures
+    } elseif {![dict exists $means core_clk]} {
+        puts "FAIL: no core_clk mean arrival to compare with the reference $reference ps"
+        incr failures
+    } else {
+        set mean [dict get $means core_clk]
+        set difference [expr {$mean - $reference}]
+        set result [format "core_clk mean arrival %.1f ps at %s, reference %.1f ps, difference %+.1f ps (window %s ps)" \
+            $mean $corner $reference $difference $window]
+        if {abs($difference) > $window} {
+            puts "FAIL: $result"
+            incr failures
+        } else {
+            puts "PASS: $result"
+        }
     }
 }
 
