@@ -273,8 +273,10 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.hash
 route: $(BUILD_DIR)/5_route.odb
 
 # ECO round on the routed database for what extraction shows
-ECO_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/stage_reports.tcl flow/eco.tcl
-ECO_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_SCRIPT ?= flow/eco.tcl
+ECO_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/stage_reports.tcl $(ECO_SCRIPT)
+ECO_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
+                $(ECO_EXTRA_SETTINGS)
 
 $(STAMPS)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
 	$(call input_hash,$(BUILD_DIR)/5_route.def $(ECO_SCRIPTS) $(FLOW_SDC) $(SHIFT_SDC),$(ECO_SETTINGS))
@@ -282,7 +284,7 @@ $(STAMPS)/eco.hash: $(BUILD_DIR)/5_route.odb FORCE
 $(BUILD_DIR)/5_2_eco.odb: $(STAMPS)/eco.hash
 	@echo "ECO round"
 	CLOCK_TREE_BUILT=1 STAGE_INPUT=$(BUILD_DIR)/5_route.odb STAGE_OUTPUT=$(BUILD_DIR)/5_2_eco \
-	$(PNR_RUN) -log $(BUILD_DIR)/eco.log flow/eco.tcl > /dev/null 2>&1 \
+	$(PNR_RUN) -log $(BUILD_DIR)/eco.log $(ECO_SCRIPT) > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
 	cat $(BUILD_DIR)/eco_report.txt
 

@@ -3,9 +3,11 @@ Design review findings
 
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Release 1.2's ECO was reviewed the same way (DR-25 to
-DR-29). Each finding below was shown with a failing case, and the
-specification now carries its fix. The last column names the bench run (``+test=NAME``) or the
-layout run that covers it.
+DR-29). Each of these findings was shown with a failing case, and the specification now carries
+its fix. The 1.1 GHz grade's findings (GR-1 to GR-5) came with its job. Of these, GR-2 and GR-4
+were seen failing here (runs R37 and R33); GR-1, GR-3 and GR-5 were not reproduced and stand on
+the review's own case. The last column names the bench run (``+test=NAME``) or the layout run
+that covers each finding.
 
 =====  ========  ==============================================  ===================================  =====================
 id     severity  failing case                                    fix                                  covered by
@@ -169,6 +171,27 @@ DR-28  medium    "Never performed twice" would contradict        The rows are ke
 DR-29  medium    Frozen-figure bounds fixed before the run       The bounds come from the trial ECO   ECO sign-off frozen
                  would be missed through rerouted neighbours     (202 cells added, 546 nets           check and goals, R28,
                  and repair buffers.                             rerouted) with 10% margin.           R30
+GR-1   high      Hold at FF falls to about +1.5 ps once the      The grade bars SLVT flip-flops,      grade's hold goal
+                 worst hold path's flip-flops are SLVT.          latches and clock gates, so the      (at least 5 ps) in
+                                                                 high-pass filter's sample line       sign-off, R39
+                                                                 stays on its flavours, and its
+                                                                 hold-repair margins are 10 ps at
+                                                                 the tree and global route and 8 ps
+                                                                 in the ECO round.
+GR-2   high      A new clock tree leaves the insertion delay     The tree is built from release       own check
+                 free, and a top balanced to release 1.2's       1.2's buffers, and the clock-tree    ``port-clock-skew``
+                 models would miss its interface timing.         stage holds the port registers'      with a 5 ps bound on
+                                                                 mean arrival to release 1.1's at     the mean arrival,
+                                                                 the same stage.                      R37, R38, R39
+GR-3   medium    The grade draws more supply current at the      The integration notes give the       sign-off power and
+                 top.                                            grade's current and drop beside      ir, R39
+                                                                 release 1.2's.
+GR-4   medium    A synthesis that upsizes for the tighter clock  The grade takes release 1.2's        R33, own check
+                 breaks the 54% start in the fixed core.         synthesis (7,433.0 µm²), under the   ``start-utilization``,
+                                                                 7,675 µm² budget; synthesis at 909   CI floorplan check
+                                                                 ps gave 7,713.3 µm².
+GR-5   medium    A latency of 16 would pass a maximum of 16,     The grade's locked goal holds the    sign-off goals, R39
+                 and the down-converter is aligned to 14.        latency at exactly 14.
 =====  ========  ==============================================  ===================================  =====================
 
 The budgets that the review recomputed and found to hold are derived in the specification: the

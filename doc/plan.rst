@@ -731,6 +731,59 @@ nets rerouted                   at most 600 (trial 546)
 clock tree                      only the three new flip-flops added as sinks
 ==============================  ===============================================================
 
+1.1 GHz grade (release 1.3)
+---------------------------
+
+A converter bin at 4.4 GS/s needs the block at 1.1 GHz. The grade ``adccal_1g1`` is release 1.2's
+function implemented anew for a core period of 909 ps, as a drop-in for release 1.2's slot in the
+channel. Release 1.2's two layouts stay as they are and ``make signoff`` still rebuilds them.
+
+What stays release 1.2's:
+
+- the patched RTL, the testbench with its two patches, and so every cycle: the 14-cycle latency,
+  the timing update 11 to 14 cycles after its sample, one-cycle coefficient and weight updates,
+  and resets in any order at power-up;
+- the outline (308.934 × 63.45 µm), every signal pin's layer, shape and place, the pin order,
+  and the M9 straps that the top's grid joins. The floorplan places each pin from a table
+  written from release 1.2's final layout, and the sign-off's ``[frozen]`` check compares pins,
+  pin order, outline and the M9 layer with that layout;
+- the synthesis. Synthesized against 909 ps, the RTL took 7,713.3 µm², a 54.2% start in the fixed
+  core, over the 7,675 µm² budget (run R33), so the grade takes release 1.2's netlist of
+  7,433.0 µm² and finds its speed in the layout;
+- the clock tree's buffers (BUFx8, BUFx12f, BUFx16f and BUFx24 in LVT), and the mean ``core_clk``
+  arrival at the port registers within 5 ps of release 1.2's, so that a top closed with release
+  1.2's models keeps its interface timing.
+
+What the grade changes:
+
+- the period of ``core_clk`` (909 ps) and the crossings' bound of one core period (909 ps, and
+  5,909 ps for the port reset pin in shift mode). The testbench makes ``reg_clk`` from ten core
+  periods, so the grade's bench runs the register port at 9.09 ns, and the grade's functional
+  constraints time ``reg_clk`` at that period, tighter than the 10 ns of the specification;
+- SLVT cells, which the repair steps behind placement may swap onto late paths. Flip-flops,
+  latches and clock gates stay on LVT and RVT, so the high-pass filter's sample line, which
+  holds the worst hold paths, keeps its threshold (GR-1), and the hold-repair margins are 10 ps
+  at the tree and global route and 8 ps in the ECO round;
+- the clock-tree stage's last step: the port registers' leaves are sized up, or a tree buffer goes
+  in ahead of a leaf, until the port registers' mean late arrival, timed as that stage times it,
+  is release 1.1's at the same stage (233.2 ps). The routed arrival then lands within a few ps of
+  release 1.2's (GR-2).
+
+The grade's own targets, beside the locked limits:
+
+==============================  ===============================================================
+figure                          target
+==============================  ===============================================================
+core clock                      909 ps at SS, 30 ps setup and 8 ps hold uncertainty
+hold at FF                      at least +5 ps (locked)
+latency                         exactly 14 cycles (locked)
+synthesized cell area           at most 7,675 µm², a start of at most 54%
+port registers' clock           mean arrival within 5 ps of release 1.2's at SS and FF
+SLVT share                      at most 35% of the cells
+IR drop                         3% per rail with the macro powers scaled to 1.1 GHz
+power at the workload           at most 48 mW (locked)
+==============================  ===============================================================
+
 Memories
 --------
 

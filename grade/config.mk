@@ -27,6 +27,13 @@ export CTS_HOLD_MARGIN = 10
 export ROUTE_HOLD_MARGIN = 10
 export ECO_HOLD_MARGIN = 8
 
+# ECO round on the routed layout: the base's, with slew and capacitance repaired first, with a
+# margin against the sign-off's extraction (grade/flow/eco.tcl)
+export ECO_SCRIPT = grade/flow/eco.tcl
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
+ECO_EXTRA_SETTINGS = ECO_SLEW_MARGIN ECO_CAP_MARGIN
+
 # Clock tree: the base's stage, then the port registers' leaves and the buffers above them
 # sized within the tree's buffers until the port registers' mean late arrival at SS, timed as
 # the stage times it, is release 1.1's at the same stage (make grade-port-arrival-reference)

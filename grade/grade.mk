@@ -87,7 +87,7 @@ grade-ci-flow: $(GRADE_BUILD)/synth.v
 	$(GRADE_MAKE) global
 	$(GRADE_MAKE) ci-checks
 	$(GRADE_MAKE) check-floorplan CHECK_DEF=$(GRADE_BUILD)/3_1_global.def
-	$(GRADE_MAKE) equiv RTL_DIR=$(ECO_SOURCES)/rtl RTL_FILES="$(ECO_RTL_FILES)"
+	$(GRADE_MAKE) equiv RTL_DIR=$(ECO_SOURCES)/rtl RTL_FILES="$(ECO_RTL_FILES)" SYNTH_VT="$(GRADE_CELL_VT)"
 	signoff run signoff/adccal_1g1.toml --early $(GRADE_BUILD)/3_1_global.def
 
 # Worst setup slack by class of path (update loops, clock-gate enables, memory reads and
