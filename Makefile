@@ -527,7 +527,7 @@ check-timing-models-fails:
 
 # Sign-off: every stage from the netlist to the GDS, every check of the sign-off command,
 # then the project's own checks on the final layout, and the same for release 1.2's ECO on
-# that layout. All run before the verdict.
+# that layout and for the 1.1 GHz grade. All run before the verdict.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -539,6 +539,7 @@ signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.png
 	signoff run signoff/adccal.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo "signoff $$?" > $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory own-checks; echo "own-checks $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory eco-signoff; echo "eco-signoff $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory grade-signoff; echo "grade-signoff $$?" >> $(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS); ! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
 # Timing and electrical checks alone, between layouts, in a folder of their own so that

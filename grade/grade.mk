@@ -14,7 +14,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory GRADE=$(GRADE_LEVEL) -o $(GRADE_BUILD)
 
 .PHONY: grade-synth grade-floorplan grade-global grade-place grade-cts grade-grt grade-route \
         grade-eco grade-finish grade-gds grade-final-image grade-ci grade-verify grade-ci-flow \
-        grade-spef grade-handoff grade-signoff grade-path-classes grade-pin-table grade-port-arrival-reference
+        grade-spef grade-handoff grade-signoff grade-path-classes grade-pin-table grade-port-arrival-reference grade-images
 
 ifeq ($(GRADE),)
 
@@ -73,6 +73,12 @@ grade-port-arrival-reference: $(BUILD_DIR)/4_cts.odb
 grade-pin-table: $(ECO_BUILD)/6_final.odb
 	python3 scripts/pin_table.py $(ECO_BUILD)/6_final.def --output grade/flow/pins.tcl \
 	    --source "release 1.2's final layout ($(ECO_BUILD)/6_final.def)"
+
+# The grade's pictures beside release 1.2's in runs/
+grade-images: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) $(GRADE_BUILD)/floorplan.png $(GRADE_BUILD)/final.png
+	convert $(GRADE_BUILD)/floorplan.png -colors 64 runs/floorplan_1g1.png
+	convert $(GRADE_BUILD)/final.png -colors 64 runs/layout_1g1.png
 
 # Continuous integration: the grade's lock and design checks, and its flow through global
 # placement with the flow checks, the floorplan check, the proof against release 1.2's patched

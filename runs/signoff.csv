@@ -15,6 +15,22 @@ adccal,setup_slack_ns,0.020879
 adccal,synth_cells,53765
 adccal,timed_endpoints,34206
 adccal,wire_length_um,298732
+adccal_1g1,bench_cycles,30267
+adccal_1g1,bench_latency_cycles,14
+adccal_1g1,bench_samples_per_cycle,4
+adccal_1g1,cell_area_um2,8475.51
+adccal_1g1,core_area_um2,18802.2
+adccal_1g1,die_area_um2,19601.9
+adccal_1g1,excepted_endpoints,326
+adccal_1g1,exceptions,17
+adccal_1g1,hold_slack_ns,0.010369
+adccal_1g1,max_delays_ns,6.818
+adccal_1g1,period_ns,0.909
+adccal_1g1,power_mw,44.0015
+adccal_1g1,setup_slack_ns,0.016002
+adccal_1g1,synth_cells,53241
+adccal_1g1,timed_endpoints,34218
+adccal_1g1,wire_length_um,289476
 adccal_eco,bench_cycles,30267
 adccal_eco,bench_latency_cycles,14
 adccal_eco,bench_samples_per_cycle,4
