@@ -88,9 +88,9 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/config.mk",
+  "config": "grade/config.mk",
   "sdc": [
-   "constraints/adccal_func.sdc"
+   "constraints/adccal_1g1_func.sdc"
   ]
  },
  "goal": {
