@@ -6,7 +6,8 @@ the down-converter, with its own clock trees, power grid and scan chains. These 
 the chip's top-level owner, what the block expects around it and what its views carry. The ports
 and registers are in the ADCCAL interface, and the behaviour in the ADCCAL specification.
 
-Every figure below comes from release 1.2, whose layout is release 1.1's (run R24) with the
+Every figure below but those of the last section, on the 1.1 GHz grade, comes from release 1.2,
+whose layout is release 1.1's (run R24) with the
 functional ECO of run R30 on it (see Runs). The sign-off figures are R30's, the view figures come
 from ``make eco-handoff`` on that layout, and the sample-pin, port-register and scan figures come
 from the project's own checks on the same layout (``make eco-own-checks``). The ECO changed 306
@@ -351,3 +352,53 @@ Latency
 The latency from ``in_data`` to ``out_data`` is fixed at 14 ``core_clk`` cycles, in every mode of
 the estimator and through every commit, which the down-converter relies on to align the four
 channels of the transceiver.
+
+The 1.1 GHz grade
+-----------------
+
+Release 1.3 adds ``adccal_1g1``, the same block closed for a ``core_clk`` of 909 ps (1.1 GHz), for a
+channel that runs its converter at 4.4 GS/s. It drops into release 1.2's place: the same function,
+latency and resets, the same abstract of 308.934 × 63.45 µm, every pin on the same layer at the
+same place and in the same order, and the same 42 VDD and 43 VSS straps on M9, which the sign-off's
+frozen check compares with release 1.2's layout (run R41). Its hand-off set comes from
+``make grade-handoff``, in ``build/adccal_1g1/handoff``, with the same files and names as release
+1.2's. The figures below are R41's, the port-register figures the own checks' on the same layout.
+
+Timing. Use the grade's own models and constraints, which time ``core_clk`` at 909 ps with the
+same 30 ps and 8 ps of uncertainty, the sample ports with the same 0.40 ns and 0.45 ns budgets and
+the register port with the same 5 ns. The grade's testbench runs ``reg_clk`` at ten core periods,
+9.09 ns, and its constraints time ``reg_clk`` there too. The crossings between the clocks are
+bounded to 909 ps.
+
+Clocks. The grade's tree is built anew from the same buffer cells. Its clock-tree stage holds the
+port registers' mean arrival at release 1.2's, so a top balanced against release 1.2's models keeps
+its interface timing:
+
+===============================  =================  =================
+``core_clk``                     SS                 FF
+===============================  =================  =================
+port registers' mean, grade      201.0 ps           123.0 ps
+port registers' mean, 1.2        203.6 ps           125.2 ps
+port registers' range, grade     188.2 to 212.5 ps  115.0 to 130.0 ps
+all registers' mean, grade       190.7 ps           115.2 ps
+all registers' mean, 1.2         203.7 ps           123.8 ps
+===============================  =================  =================
+
+The port registers spread wider than in release 1.2 (24.3 ps at SS against 5.0 ps), because some
+of their leaves were sized or delayed to hold the mean. The port budgets count from the mean over
+all registers, which the models carry as the insertion delay, and which is 13.0 ps earlier at SS.
+``reg_clk``'s mean at the port registers is 61.9 ps at SS and 38.2 ps at FF.
+
+Power. At the workload the grade draws an estimated 44.0 mW at TT, 62.9 mA at 0.7 V, against
+39.8 mW (56.9 mA) for release 1.2; 25.9 mW of it is the memories' (their figures scaled to
+1.1 GHz: 2.75 mW for each waveform bank and 1.65 mW for each other memory), and 0.73 mW is leakage.
+Fed at its own M9 straps as ideal sources, the grade drops 0.75% (5.27 mV) on VDD and 0.85%
+(5.92 mV) on VSS, both worst at the waveform bank ``u_wave/u_bank1``, against 0.69% and 0.77% for
+release 1.2. That leaves 2.25% on VDD and 2.15% on VSS of the 3% for the chip's grid down to the
+block's straps. 12.2% of the grade's cells are SLVT.
+
+Timing models. ``make grade-handoff`` checked the grade's models against flat timing of its
+netlist and SPEF in both modes at SS, TT and FF: every judged difference is within 1.41 ps
+(``scan_in[7]`` in shift mode, with 50 ps transitions), under the 5 ps bound, with the resets'
+setup left unjudged as for release 1.2.
+

@@ -6,42 +6,51 @@ uncertainty (ideal clocks before the clock trees), hold the worst at FF with 8 p
 layout's instances without fill, taps and macros, and area is their cell area. Each row names the
 commit of the RTL it ran and its record.
 
-=====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
-run    RTL       stage reached               setup WNS         TNS   hold     overflow  DRC  cells   µm²     record
-=====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
-R01    d2ac136   synthesis, 7 to 15 taps     met (estimate)    —     —        —         —    48,474  6,775   r01_sizing.rst
-R02    19b2c4a   global placement, 3 seeds   -205 to +32 ps    —     —        —         —    52,728  —       r02_lane_guides.rst
-R03    368563d   detailed placement          -510 ps (shift)   —     +40 ps   —         —    52,885  —       r03_shift_reg_ack.rst
-R04    19b2c4a   detailed placement          +11.3 ps          0     +34 ps   —         —    52,776  6,789   r03_shift_reg_ack.rst
-R05    19b2c4a   sign-off, 11 taps           +26.8 ps          0     +8.7 ps  0         0    52,692  —       r04_first_signoff.rst
-R06    22c0c16   sign-off, 13 taps           +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   r05_thirteen_taps.rst
-R07    22c0c16   sign-off, --record          +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   r05_thirteen_taps.rst
-R08    22c0c16   sign-off, clean checkout    +29.2 ps          0     +8.4 ps  0         0    54,679  8,035   this table
-R09    7bbf7ca   detailed placement, 13      -25.4 ps          —     —        —         —    59,103  —       r06_second_review.rst
-R10    7e8b538   detailed placement, 11      +0.6 ps           0     +35 ps   —         —    62,861  8,920   r06_second_review.rst
-R11    7e8b538   sign-off, --record          +25.3 ps          0     +7.9 ps  0         0    62,374  9,073   r06_second_review.rst
-R12    7e8b538   sign-off, clean checkout    +25.3 ps          0     +7.9 ps  0         0    62,374  9,073   this table
-R13    7e8b538   sign-off, port fence        +31.4 ps          0     +8.8 ps  0         0    62,563  9,083   r08_port_fence.rst
-R14    7e8b538   sign-off, --record          +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r08_port_fence.rst
-R15    7e8b538   sign-off, --release         +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r09_release.rst
-R16    7e8b538   sign-off, clean checkout    +25.6 ps          0     +8.4 ps  0         0    63,065  9,135   r09_release.rst
-R17    7e8b538   synthesis, unit table       —                 —     —        —         —    58,126  7,983   r10_unit_table.rst
-R18    7e8b538   synthesis, effort high      -38.0 ps (place)  -56   +34 ps   —         —    54,775  7,762   r11_area_recovery.rst
-R19    4c15700   synthesis, window           —                 —     —        —         —    54,563  —       r11_area_recovery.rst
-R20    —         synthesis, diff. products   —                 —     —        —         —    54,900  —       r11_area_recovery.rst
-R21    2b8ba5c   synthesis, high-pass form   —                 —     —        —         —    53,765  7,486   r11_area_recovery.rst
-R22    41b08aa   synthesis, shared products  —                 —     —        —         —    52,156  7,236   r11_area_recovery.rst
-R23    2b8ba5c   sign-off, release 1.1       +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
-R24    2b8ba5c   sign-off, --record          +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
-R25    2b8ba5c   sign-off, --release         +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
-R26    2b8ba5c   sign-off, clean checkout    +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r12_release_1_1.rst
-R27    2b8ba5c   hand-off views, 1.1 layout  +20.9 ps          0     +8.5 ps  6         0    57,557  8,470   r13_views.rst
-R28    ECO       ECO layout trials           +13.4 ps (flow)   0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
-R29    ECO       sign-off, ECO               -4.16 ns (shift)  —     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
-R30    ECO       sign-off, ECO, --record     +20.9 ps          0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
-R31    ECO       sign-off, ECO, --release    +20.9 ps          0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
-R32    ECO       sign-off, clean checkout    +20.9 ps          0     +8.5 ps  —         0    57,655  8,475   r14_release_1_2.rst
-=====  ========  ==========================  ================  ====  =======  ========  ===  ======  ======  ========================
+=====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
+run    RTL       stage reached               setup WNS         TNS   hold      overflow  DRC  cells   µm²     record
+=====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
+R01    d2ac136   synthesis, 7 to 15 taps     met (estimate)    —     —         —         —    48,474  6,775   r01_sizing.rst
+R02    19b2c4a   global placement, 3 seeds   -205 to +32 ps    —     —         —         —    52,728  —       r02_lane_guides.rst
+R03    368563d   detailed placement          -510 ps (shift)   —     +40 ps    —         —    52,885  —       r03_shift_reg_ack.rst
+R04    19b2c4a   detailed placement          +11.3 ps          0     +34 ps    —         —    52,776  6,789   r03_shift_reg_ack.rst
+R05    19b2c4a   sign-off, 11 taps           +26.8 ps          0     +8.7 ps   0         0    52,692  —       r04_first_signoff.rst
+R06    22c0c16   sign-off, 13 taps           +29.2 ps          0     +8.4 ps   0         0    54,679  8,035   r05_thirteen_taps.rst
+R07    22c0c16   sign-off, --record          +29.2 ps          0     +8.4 ps   0         0    54,679  8,035   r05_thirteen_taps.rst
+R08    22c0c16   sign-off, clean checkout    +29.2 ps          0     +8.4 ps   0         0    54,679  8,035   this table
+R09    7bbf7ca   detailed placement, 13      -25.4 ps          —     —         —         —    59,103  —       r06_second_review.rst
+R10    7e8b538   detailed placement, 11      +0.6 ps           0     +35 ps    —         —    62,861  8,920   r06_second_review.rst
+R11    7e8b538   sign-off, --record          +25.3 ps          0     +7.9 ps   0         0    62,374  9,073   r06_second_review.rst
+R12    7e8b538   sign-off, clean checkout    +25.3 ps          0     +7.9 ps   0         0    62,374  9,073   this table
+R13    7e8b538   sign-off, port fence        +31.4 ps          0     +8.8 ps   0         0    62,563  9,083   r08_port_fence.rst
+R14    7e8b538   sign-off, --record          +25.6 ps          0     +8.4 ps   0         0    63,065  9,135   r08_port_fence.rst
+R15    7e8b538   sign-off, --release         +25.6 ps          0     +8.4 ps   0         0    63,065  9,135   r09_release.rst
+R16    7e8b538   sign-off, clean checkout    +25.6 ps          0     +8.4 ps   0         0    63,065  9,135   r09_release.rst
+R17    7e8b538   synthesis, unit table       —                 —     —         —         —    58,126  7,983   r10_unit_table.rst
+R18    7e8b538   synthesis, effort high      -38.0 ps (place)  -56   +34 ps    —         —    54,775  7,762   r11_area_recovery.rst
+R19    4c15700   synthesis, window           —                 —     —         —         —    54,563  —       r11_area_recovery.rst
+R20    —         synthesis, diff. products   —                 —     —         —         —    54,900  —       r11_area_recovery.rst
+R21    2b8ba5c   synthesis, high-pass form   —                 —     —         —         —    53,765  7,486   r11_area_recovery.rst
+R22    41b08aa   synthesis, shared products  —                 —     —         —         —    52,156  7,236   r11_area_recovery.rst
+R23    2b8ba5c   sign-off, release 1.1       +20.9 ps          0     +8.5 ps   6         0    57,557  8,470   r12_release_1_1.rst
+R24    2b8ba5c   sign-off, --record          +20.9 ps          0     +8.5 ps   6         0    57,557  8,470   r12_release_1_1.rst
+R25    2b8ba5c   sign-off, --release         +20.9 ps          0     +8.5 ps   6         0    57,557  8,470   r12_release_1_1.rst
+R26    2b8ba5c   sign-off, clean checkout    +20.9 ps          0     +8.5 ps   6         0    57,557  8,470   r12_release_1_1.rst
+R27    2b8ba5c   hand-off views, 1.1 layout  +20.9 ps          0     +8.5 ps   6         0    57,557  8,470   r13_views.rst
+R28    ECO       ECO layout trials           +13.4 ps (flow)   0     +8.5 ps   —         0    57,655  8,475   r14_release_1_2.rst
+R29    ECO       sign-off, ECO               -4.16 ns (shift)  —     +8.5 ps   —         0    57,655  8,475   r14_release_1_2.rst
+R30    ECO       sign-off, ECO, --record     +20.9 ps          0     +8.5 ps   —         0    57,655  8,475   r14_release_1_2.rst
+R31    ECO       sign-off, ECO, --release    +20.9 ps          0     +8.5 ps   —         0    57,655  8,475   r14_release_1_2.rst
+R32    ECO       sign-off, clean checkout    +20.9 ps          0     +8.5 ps   —         0    57,655  8,475   r14_release_1_2.rst
+R33    ECO       synthesis at 909 ps         met (estimate)    —     —         —         —    56,234  7,713   r15_release_1_3.rst
+R34    ECO       grade, final                +14.2 ps (flow)   0     +10.9 ps  3         0    57,786  8,466   r15_release_1_3.rst
+R35    ECO       sign-off of R34             met (slack)       0     met       3         —    57,786  8,466   r15_release_1_3.rst
+R36    ECO       grade, port leaves up       +17.4 ps (flow)   0     +10.1 ps  4         0    57,898  8,495   r15_release_1_3.rst
+R37    ECO       grade, pins from table      +15.1 ps (flow)   0     +10.2 ps  4         0    57,862  8,477   r15_release_1_3.rst
+R38    ECO       grade, arrival held         +13.3 ps (flow)   0     +11.1 ps  3         0    57,828  8,458   r15_release_1_3.rst
+R39    ECO       sign-off, grade, --record   +16.0 ps          0     +10.4 ps  3         0    57,775  8,475   r15_release_1_3.rst
+R40    ECO       grade, ECO round trial      +11.7 ps (flow)   0     +10.4 ps  —         0    57,776  8,476   r15_release_1_3.rst
+R41    ECO       sign-off, grade, --record   +16.0 ps          0     +10.4 ps  3         0    57,776  8,476   r15_release_1_3.rst
+=====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
 flow that commit e12dc5b holds, on the same layout. R07 gave SIGNOFF PASS with every own check
@@ -91,6 +100,14 @@ empty build folder and four threads: it rebuilt R24's final DEF and R30's ECO la
 and both configurations gave SIGNOFF PASS with every own check passing. The ECO
 reroutes only the touched nets and their neighbours, so no global route ran and the overflow
 column is empty.
+
+R33 to R41 built the 1.1 GHz grade, ``adccal_1g1``, from the same patched RTL at a core period of
+909 ps; their setup figures are against 909 ps. R33 synthesized it against 909 ps and was not
+carried on. R34 to R38 were layouts of release 1.2's netlist in build folders of their own, R35 the
+sign-off of R34, which failed on pins, the bench's register-clock period and power. R39 ran the
+committed flow and its sign-off, which failed on the scan enable's slew alone; R40 tried the
+slew repair on R39's routed database, and R41 is the committed flow with it: SIGNOFF PASS with
+``--record``, and every own check passing.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
