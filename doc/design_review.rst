@@ -4,7 +4,7 @@ Design review findings
 The plan was reviewed against the requirements before design work began, by working concrete cases
 through it and recomputing its budgets. Release 1.2's ECO was reviewed the same way (DR-25 to
 DR-29). Each of these findings was shown with a failing case, and the specification now carries
-its fix. The 1.1 GHz grade's findings (GR-1 to GR-5) came with its job. Of these, GR-2 and GR-4
+its fix. The 1.1 GHz grade's review raised GR-1 to GR-5. Of these, GR-2 and GR-4
 were seen failing here (runs R37 and R33); GR-1, GR-3 and GR-5 were not reproduced and stand on
 the review's own case. The last column names the bench run (``+test=NAME``) or the layout run
 that covers each finding.

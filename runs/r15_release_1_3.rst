@@ -150,3 +150,12 @@ buffer within 1.8 µm and register within 2.4 µm of its pin. Slack by class on 
 modes, the worst judged difference +1.41 ps (``scan_in[7]``, shift mode, 50 ps transitions).
 ``make grade-own-checks-fails`` showed each own check failing on its faulty input, the arrival
 bound on a reference moved 20 ps later among them.
+
+R42: the release bars
+---------------------
+
+``signoff run signoff/adccal_1g1.toml --release`` on R41's layout, which is release 1.3's (commit
+dbd695d): SIGNOFF PASS, 30 passed, with the record check passing (18 of 18 figures within 2% of
+``runs/signoff.csv``). ``.ci/run`` with an empty HOME on a clean clone of dbd695d passed in 25
+minutes, with the grade's lock and design checks and its flow through global placement, the
+equivalence proof and the early sign-off in it, while two sign-off runs shared the machine.

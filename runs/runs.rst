@@ -50,6 +50,7 @@ R38    ECO       grade, arrival held         +13.3 ps (flow)   0     +11.1 ps  3
 R39    ECO       sign-off, grade, --record   +16.0 ps          0     +10.4 ps  3         0    57,775  8,475   r15_release_1_3.rst
 R40    ECO       grade, ECO round trial      +11.7 ps (flow)   0     +10.4 ps  —         0    57,776  8,476   r15_release_1_3.rst
 R41    ECO       sign-off, grade, --record   +16.0 ps          0     +10.4 ps  3         0    57,776  8,476   r15_release_1_3.rst
+R42    ECO       sign-off, grade, --release  +16.0 ps          0     +10.4 ps  3         0    57,776  8,476   r15_release_1_3.rst
 =====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -107,7 +108,8 @@ carried on. R34 to R38 were layouts of release 1.2's netlist in build folders of
 sign-off of R34, which failed on pins, the bench's register-clock period and power. R39 ran the
 committed flow and its sign-off, which failed on the scan enable's slew alone; R40 tried the
 slew repair on R39's routed database, and R41 is the committed flow with it: SIGNOFF PASS with
-``--record``, and every own check passing.
+``--record``, and every own check passing. R42 ran the release bars on R41's layout, which is the
+grade's layout of release 1.3 (commit dbd695d): SIGNOFF PASS with the record check passing.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
