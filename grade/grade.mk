@@ -115,10 +115,11 @@ grade-spef: $(GRADE_BUILD)/synth.v
 grade-handoff: $(GRADE_BUILD)/synth.v
 	$(GRADE_MAKE) handoff
 
-# Sign-off of the grade's layout, then its own checks
+# Sign-off of the grade's layout, then its own checks. The frozen check compares with release
+# 1.2's final layout, which is built first where it is missing.
 GRADE_SIGNOFF_STATUS := $(GRADE_BUILD)/signoff_status.txt
 
-grade-signoff: $(GRADE_BUILD)/synth.v
+grade-signoff: $(GRADE_BUILD)/synth.v $(ECO_BUILD)/6_final.odb
 	$(GRADE_MAKE) gds final-image
 	signoff run signoff/adccal_1g1.toml -j $(GRADE_SIGNOFF_THREADS) $(SIGNOFF_ARGS); echo "grade-signoff $$?" > $(GRADE_SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory grade-own-checks; echo "grade-own-checks $$?" >> $(GRADE_SIGNOFF_STATUS)
