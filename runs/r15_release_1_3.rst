@@ -1,5 +1,5 @@
 R33 to R43: the 1.1 GHz grade, release 1.3
-============================================
+==========================================
 
 The grade ``adccal_1g1`` implements release 1.2's patched RTL anew at a core period of 909 ps, in
 release 1.2's outline and pins (specification, 1.1 GHz grade). Its stages are the base's, run by
@@ -114,7 +114,7 @@ routed database it resized one cell and inserted one buffer; the worst pin went 
 208.4 ps, and setup, hold and the update loops stayed at +11.7, +10.4 and +48.2 ps.
 
 R41: the committed flow with the slew repair, sign-off with ``--record``
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 ``make grade-signoff SIGNOFF_ARGS=--record``: SIGNOFF PASS, 29 passed (antenna, rebuilt, levels,
 faults and record not applicable), with the frozen check passing on ports, pins, pin order,
@@ -159,3 +159,20 @@ dbd695d): SIGNOFF PASS, 30 passed, with the record check passing (18 of 18 figur
 ``runs/signoff.csv``). ``.ci/run`` with an empty HOME on a clean clone of dbd695d passed in 25
 minutes, with the grade's lock and design checks and its flow through global placement, the
 equivalence proof and the early sign-off in it, while two sign-off runs shared the machine.
+
+R43: ``make signoff`` on a fresh clone
+--------------------------------------
+
+A fresh clone of dbd695d with an empty build folder ran ``make signoff`` in 2 hours 31 minutes
+(four threads for the base and the ECO, eight for the grade, as the settings give them). It
+rebuilt release 1.1's final DEF (SHA-256 3541d74b…), the ECO's (142eaba1…) and the grade's
+(78a8ce30…) byte for byte. ``adccal`` gave SIGNOFF PASS (28 passed), ``adccal_eco`` SIGNOFF PASS
+(30 passed, record 18 of 18) and ``adccal_1g1`` SIGNOFF PASS (29 passed, record 18 of 18); the lock
+is not applicable outside the checkout, and passes in it for all three. Every own check passed on
+the three layouts.
+
+A second fresh clone of dbd695d ran ``make grade-signoff`` alone and then ``make grade-handoff``.
+It built the same grade DEF and passed every check but frozen, whose start, release 1.2's final
+DEF, that target did not build; commit 1243081 makes it build that layout first. Its hand-off
+passed the timing-model check, its manifest names dbd695d with a clean tree, and every file, the
+GDS included, hashes the same as the working checkout's set.

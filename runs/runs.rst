@@ -51,6 +51,7 @@ R39    ECO       sign-off, grade, --record   +16.0 ps          0     +10.4 ps  3
 R40    ECO       grade, ECO round trial      +11.7 ps (flow)   0     +10.4 ps  —         0    57,776  8,476   r15_release_1_3.rst
 R41    ECO       sign-off, grade, --record   +16.0 ps          0     +10.4 ps  3         0    57,776  8,476   r15_release_1_3.rst
 R42    ECO       sign-off, grade, --release  +16.0 ps          0     +10.4 ps  3         0    57,776  8,476   r15_release_1_3.rst
+R43    ECO       sign-off, clean checkout    +16.0 ps          0     +10.4 ps  3         0    57,776  8,476   r15_release_1_3.rst
 =====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -109,7 +110,10 @@ sign-off of R34, which failed on pins, the bench's register-clock period and pow
 committed flow and its sign-off, which failed on the scan enable's slew alone; R40 tried the
 slew repair on R39's routed database, and R41 is the committed flow with it: SIGNOFF PASS with
 ``--record``, and every own check passing. R42 ran the release bars on R41's layout, which is the
-grade's layout of release 1.3 (commit dbd695d): SIGNOFF PASS with the record check passing.
+grade's layout of release 1.3 (commit dbd695d): SIGNOFF PASS with the record check passing. R43
+ran ``make signoff`` on a fresh clone of dbd695d with an empty build folder: it rebuilt R24's final
+DEF, R30's ECO layout and R41's grade layout byte for byte, and all three configurations gave
+SIGNOFF PASS with every own check passing.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
