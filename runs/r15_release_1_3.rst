@@ -176,3 +176,6 @@ It built the same grade DEF and passed every check but frozen, whose start, rele
 DEF, that target did not build; commit 1243081 makes it build that layout first. Its hand-off
 passed the timing-model check, its manifest names dbd695d with a clean tree, and every file, the
 GDS included, hashes the same as the working checkout's set.
+
+``.ci/run`` with an empty HOME passed again on a clean clone of d069825, which holds commit
+1243081, in 18 minutes on an otherwise idle machine.
