@@ -5,6 +5,10 @@ include flow/config.mk
 ifeq ($(GRADE),adccal_1g1)
 include grade/config.mk
 endif
+# The low-power variant's settings, for a sub-make that builds the variant likewise
+ifeq ($(VARIANT),adccal_lp)
+include lp/config.mk
+endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
@@ -551,6 +555,7 @@ signoff-quick: $(BUILD_DIR)/6_final.gds
 include scripts/checks.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 
 # Cells, flip-flops and area per unit of the synthesized netlist, and the RTL's largest operators
 unit-table: $(BUILD_DIR)/synth.v

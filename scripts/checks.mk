@@ -32,7 +32,7 @@ export SAMPLE_BUFFER_REACH := 5
 export SAMPLE_REGISTER_REACH := 10
 
 OWN_CHECKS := scan-shift reset-x vt-share start-utilization port-clock-skew update-loop-slack floorplan
-.PHONY: own-checks own-checks-fails $(OWN_CHECKS) reset-x-rtl reset-x-netlist check-models
+.PHONY: own-checks own-checks-fails $(OWN_CHECKS) reset-x-rtl reset-x-netlist check-models memory-clock-latency
 
 own-checks:
 	@failed=""; \
@@ -126,6 +126,10 @@ port-clock-skew: $(OWN_SPEF)
 
 update-loop-slack:
 	$(call timing_check,update_loop_slack,SS)
+
+# Clock latency at each memory against the registers that feed and read it, at both corners
+memory-clock-latency: $(OWN_SPEF)
+	$(call timing_check,memory_clock_latency,SS FF,$(OWN_SPEF))
 
 # Each check on a faulty copy of its input. This passes only if every check fails, and fails
 # for the planted fault rather than for a missing file. The checks run in a folder of their
