@@ -111,11 +111,11 @@ place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/place.png
 image: $(BUILD_DIR)/place.png
 
 # Continuous integration: the function checks, then synthesis through global placement and
-# the checks, of the base and of the 1.1 GHz grade side by side
-ci: ci-verify eco-verify grade-verify ci-flows
+# the checks, of the base, the 1.1 GHz grade and the low-power variant side by side
+ci: ci-verify eco-verify grade-verify lp-verify ci-flows
 
 ci-flows:
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-flow grade-ci-flow
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow grade-ci-flow lp-ci-flow
 
 # Sign-off's function checks on the sources, and the generated cases against their generator
 CI_THREADS ?= 8
@@ -531,7 +531,7 @@ check-timing-models-fails:
 
 # Sign-off: every stage from the netlist to the GDS, every check of the sign-off command,
 # then the project's own checks on the final layout, and the same for release 1.2's ECO on
-# that layout and for the 1.1 GHz grade. All run before the verdict.
+# that layout, for the 1.1 GHz grade and for the low-power variant. All run before the verdict.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
@@ -544,6 +544,7 @@ signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.png
 	$(MAKE) --no-print-directory own-checks; echo "own-checks $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory eco-signoff; echo "eco-signoff $$?" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory grade-signoff; echo "grade-signoff $$?" >> $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory lp-signoff; echo "lp-signoff $$?" >> $(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS); ! grep -qv ' 0$$' $(SIGNOFF_STATUS)
 
 # Timing and electrical checks alone, between layouts, in a folder of their own so that

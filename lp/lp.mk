@@ -16,7 +16,7 @@ LP_MAKE = $(MAKE) --no-print-directory VARIANT=$(LP_LEVEL) -o $(LP_BUILD)/synth.
 
 .PHONY: lp-sources lp-synth lp-floorplan lp-global lp-place lp-cts lp-grt lp-route lp-eco \
         lp-finish lp-gds lp-final-image lp-ci lp-verify lp-ci-flow lp-spef lp-handoff lp-signoff \
-        lp-path-classes lp-images
+        lp-path-classes lp-images lp-power-groups
 
 ifeq ($(VARIANT),)
 
@@ -116,6 +116,14 @@ lp-path-classes:
 	    scripts/path_classes.tcl > /dev/null 2>&1 || { tail -5 $(LP_BUILD)/path_classes/$(LP_STAGE).log; exit 1; }
 	@sed -n '/^Worst setup slack by class/,$$p' $(LP_BUILD)/path_classes/$(LP_STAGE).log | grep -v "^\[" \
 	    | tee $(LP_BUILD)/path_classes/$(LP_STAGE).txt
+
+# Power by group from a sign-off run's per-instance table, with the macros' fixed figures of
+# the specification (POWER_RUN=build/signoff/adccal_eco gives release 1.2's)
+POWER_RUN ?= build/signoff/$(LP_LEVEL)
+MACRO_FIXED_MW := fakeram7_128x64=2.5 fakeram_256x64=1.5 fakeram7_256x32=1.5
+
+lp-power-groups:
+	python3 scripts/power_groups.py $(POWER_RUN)/power/instances.tsv $(addprefix --macro ,$(MACRO_FIXED_MW))
 
 # Hand-off views and set of the variant, with the base's view and model-check rules
 lp-spef: $(LP_BUILD)/synth.v

@@ -17,6 +17,8 @@ proc worst {label args} {
 
 set gates [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] -filter "direction == input"]
 set gate_enables [lsearch -all -inline -not [lmap pin $gates {expr {[get_property $pin lib_pin_name] eq "ENA" ? $pin : ""}}] {}]
+set memory_gate_enables [lsearch -all -inline -not [lmap pin $gate_enables {
+    expr {[string match *.u_gate.u_icg/ENA [get_full_name $pin]] ? $pin : ""}}] {}]
 set memories [get_cells -quiet -filter "ref_name =~ fakeram*"]
 set memory_outputs [get_pins -quiet -of_objects $memories -filter "direction == output"]
 set memory_inputs [get_pins -quiet -of_objects $memories -filter "direction == input"]
@@ -25,6 +27,9 @@ puts "Worst setup slack by class, $corner"
 worst "all" 
 worst "update loops" -path_group update_loop
 worst "clock-gate enables" -to $gate_enables
+if {[llength $memory_gate_enables]} {
+    worst "memory gate enables" -to $memory_gate_enables
+}
 worst "memory reads" -from $memory_outputs
 worst "memory inputs" -to $memory_inputs
 worst "in_valid" -from [get_ports in_valid]

@@ -129,7 +129,7 @@ proc balance_memory_clock {inst gate buffer nets sizes feed_size reach max_slew 
     if {$feed eq "NULL"} {
         set feed [odb::dbInst_create $block [$db findMaster $feed_size] ${label}_clock_feed]
         $feed setPlacementStatus PLACED
-        [$feed findITerm Y] connect [odb::dbNet_create $block ${label}_clock_feed]
+        [$feed findITerm Y] connect [odb::dbNet_create $block ${label}_clock_feed_out]
     }
     set best_net {}
     set best_position 0.0
