@@ -16,7 +16,7 @@ LP_MAKE = $(MAKE) --no-print-directory VARIANT=$(LP_LEVEL) -o $(LP_BUILD)/synth.
 
 .PHONY: lp-sources lp-synth lp-floorplan lp-global lp-place lp-cts lp-grt lp-route lp-eco \
         lp-finish lp-gds lp-final-image lp-ci lp-verify lp-ci-flow lp-spef lp-handoff lp-signoff \
-        lp-path-classes lp-images lp-power-groups
+        lp-path-classes lp-images lp-power-groups lp-register-groups
 
 ifeq ($(VARIANT),)
 
@@ -124,6 +124,11 @@ MACRO_FIXED_MW := fakeram7_128x64=2.5 fakeram_256x64=1.5 fakeram7_256x32=1.5
 
 lp-power-groups:
 	python3 scripts/power_groups.py $(POWER_RUN)/power/instances.tsv $(addprefix --macro ,$(MACRO_FIXED_MW))
+
+# Register groups of at least 16 on an ungated clock whose outputs rarely change, the candidates
+# for clock gates of their own, with their power on the workload
+lp-register-groups:
+	python3 scripts/register_groups.py $(POWER_RUN) --minimum 16
 
 # Hand-off views and set of the variant, with the base's view and model-check rules
 lp-spef: $(LP_BUILD)/synth.v

@@ -127,9 +127,10 @@ port-clock-skew: $(OWN_SPEF)
 update-loop-slack:
 	$(call timing_check,update_loop_slack,SS)
 
-# Clock latency at each memory against the registers that feed and read it, at both corners
+# Clock latency at each memory against the registers that feed and read it, and its clock
+# slew, at every corner
 memory-clock-latency: $(OWN_SPEF)
-	$(call timing_check,memory_clock_latency,SS FF,$(OWN_SPEF))
+	$(call timing_check,memory_clock_latency,SS TT FF,$(OWN_SPEF))
 
 # Each check on a faulty copy of its input. This passes only if every check fails, and fails
 # for the planted fault rather than for a missing file. The checks run in a folder of their

@@ -7,8 +7,10 @@ if {!$::clock_tree_built} {
     exit 1
 }
 
-# Distance allowed between a memory's clock pin and the mean of its registers, in ps
+# Distance allowed between a memory's clock pin and the mean of its registers, and the clock
+# pin's slew limit of the sign-off, in ps
 set bound 10.0
+set slew_limit 60.0
 
 # Midway between early and late arrival, as the port-register check takes it
 proc clock_arrival {pin} {
@@ -76,8 +78,8 @@ foreach inst [$block getInsts] {
     set result [format "%s at %s: clock latency %.1f ps, %d registers' mean %.1f ps (%.1f to %.1f), difference %+.1f ps (bound %.0f ps), clock slew %.1f ps" \
         $name $corner $latency [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         $difference $bound $slew]
-    if {abs($difference) > $bound} {
-        puts "FAIL: $result"
+    if {abs($difference) > $bound || $slew > $slew_limit} {
+        puts "FAIL: $result, slew limit $slew_limit ps"
         incr failures
     } else {
         puts $result
@@ -92,4 +94,4 @@ if {$failures} {
     puts "FAIL: $failures memory clock checks failed at $corner"
     exit 1
 }
-puts "PASS: $memories memories' clock latency within $bound ps of their registers' at $corner"
+puts "PASS: $memories memories' clock latency within $bound ps of their registers' and slew within $slew_limit ps at $corner"

@@ -12,12 +12,12 @@ if {![file isfile $layout] || ![file isfile $::env(CHECK_SDC)]} {
     puts "FAIL: $layout or $::env(CHECK_SDC) is missing"
     exit 1
 }
-if {$corner ni {SS FF}} {
-    puts "FAIL: corner $corner is neither SS nor FF"
+if {$corner ni {SS TT FF}} {
+    puts "FAIL: corner $corner is none of SS, TT and FF"
     exit 1
 }
 
-# Read the corner's libraries. The memories have a typical view only, which serves both corners.
+# Read the corner's libraries. The memories have a typical view only, which serves every corner.
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set vt_tags {LVT L RVT R SLVT SL}
