@@ -6,8 +6,10 @@ through it and recomputing its budgets. Release 1.2's ECO was reviewed the same 
 DR-29). Each of these findings was shown with a failing case, and the specification now carries
 its fix. The 1.1 GHz grade's review raised GR-1 to GR-5. Of these, GR-2 and GR-4
 were seen failing here (runs R37 and R33); GR-1, GR-3 and GR-5 were not reproduced and stand on
-the review's own case. The last column names the bench run (``+test=NAME``) or the layout run
-that covers each finding.
+the review's own case. The low-power variant's review raised LP-1 to LP-3. LP-1's case was built
+for the far memories (run R46, first try); its 230 ps slew of a gate driving the pin alone was
+taken as stated. LP-2 and LP-3 were taken as stated and are covered by the variant's checks.
+The last column names the bench run (``+test=NAME``) or the layout run that covers each finding.
 
 =====  ========  ==============================================  ===================================  =====================
 id     severity  failing case                                    fix                                  covered by
@@ -192,6 +194,25 @@ GR-4   medium    A synthesis that upsizes for the tighter clock  The grade takes
                                                                  ps gave 7,713.3 µm².
 GR-5   medium    A latency of 16 would pass a maximum of 16,     The grade's locked goal holds the    sign-off goals, R39
                  and the down-converter is aligned to 14.        latency at exactly 14.
+LP-1   high      A clock gate on a memory's clock breaks the     The variant's own clock-tree step    clock-tree log and
+                 base's clock-tree step, and a gate driving the  hangs each gate on the register      ``make lp-path-classes``
+                 25 fF pin alone gives about 230 ps of slew at   tree with the hang buffer behind     (R46), own check
+                 TT and a late clock at the memory. Hung beside  it, and chooses the tap, a feed      ``memory-clock-latency``
+                 the pin from the nearest branch's parent, the   buffer and sizes that bring the      at SS, TT and FF,
+                 raw snapshot memory lands 51.8 ps after its     memory's clock pin to its            sign-off clocks,
+                 registers at SS (R46).                          registers' mean latency. Memory      electrical and equiv,
+                                                                 gate enables are a path class of     R48
+                                                                 their own.
+LP-2   high      A new netlist and placement move the pins,      The variant takes the grade's pin    own check
+                 the port registers' arrival and the scan        table, port-arrival step and ECO-    ``port-clock-skew``
+                 enable's slew, which the drop-in's targets      round slew repair, from the          (5 ps on the mean),
+                 hold.                                           grade's scripts.                     sign-off frozen and
+                                                                                                      electrical, R48
+LP-3   medium    The base's hold-repair margins of 5, 5 and 3    The variant repairs to 10, 10 and    sign-off hold at FF
+                 ps do not guarantee the locked 5 ps, with the   8 ps, as the grade does.             in both modes (+11.0
+                 memory pins adding hold work.                                                        ps) against the
+                                                                                                      flow's last report
+                                                                                                      (+11.1 ps), R48
 =====  ========  ==============================================  ===================================  =====================
 
 The budgets that the review recomputed and found to hold are derived in the specification: the

@@ -402,3 +402,50 @@ netlist and SPEF in both modes at SS, TT and FF: every judged difference is with
 (``scan_in[7]`` in shift mode, with 50 ps transitions), under the 5 ps bound, with the resets'
 setup left unjudged as for release 1.2.
 
+
+The low-power variant
+---------------------
+
+Release 1.4 adds ``adccal_lp``, release 1.2's block at 1.0 GHz with each memory's clock gated to
+the cycles in which the memory is accessed. It is a drop-in for release 1.2 in the same way as the
+grade: the same function, latency and resets, the same abstract, pins, pin order and M9 straps,
+which the sign-off's frozen check compares with release 1.2's layout. Its hand-off set comes from
+``make lp-handoff``, in ``build/adccal_lp/handoff``, with the same files and names as release 1.2's.
+The figures below are from its sign-off (run R48, on the layout that R49 recorded) and the own
+checks on the same layout.
+
+Timing. Use the variant's own models. Its constraints are release 1.2's: ``core_clk`` at 1.0 ns,
+``reg_clk`` at 10 ns, the same port budgets and crossing bounds. Setup at SS is +22.6 ps and hold
+at FF +11.0 ps.
+
+Clocks. The variant's tree is built anew from the same buffer cells, and its clock-tree stage holds
+the port registers' mean arrival at release 1.2's:
+
+===============================  =================  =================
+``core_clk``                     SS                 FF
+===============================  =================  =================
+port registers' mean, variant    203.9 ps           125.9 ps
+port registers' mean, 1.2        203.6 ps           125.2 ps
+port registers' range, variant   200.3 to 218.9 ps  123.9 to 132.8 ps
+all registers' mean, variant     213.7 ps           130.9 ps
+all registers' mean, 1.2         203.7 ps           123.8 ps
+===============================  =================  =================
+
+The port registers spread wider than in release 1.2 (18.5 ps at SS against 5.0 ps), because some
+of their leaves were sized to hold the mean. The mean over all registers, which the models carry
+as the insertion delay and from which the port budgets count, is 10.0 ps later at SS than release
+1.2's. Each memory's clock pin lands within 9 ps of the mean of the registers that feed and read
+it at SS, TT and FF, with at most 29.5 ps of slew at TT, so the memories' read and write timing is
+that of their registers. ``reg_clk``'s mean at the port registers is 59.6 ps at SS and 36.9 ps at
+FF.
+
+Power. At the workload the variant draws an estimated 30.4 mW at TT, 43.4 mA at 0.7 V, against
+39.8 mW (56.9 mA) for release 1.2, so four copies draw 121.6 mW where release 1.2's draw 159.3
+mW. The memories' clock pins draw 3.81 mW of it, against 13.45 mW. The saving rests on the
+memories' Liberty, which charges clock-pin energy on every edge whether or not the memory is
+enabled; a memory whose real idle edges cost less saves less. Fed at its own M9 straps as ideal
+sources, the variant drops 0.53% (3.68 mV) on VDD and 0.59% (4.13 mV) on VSS, both worst at the
+waveform bank ``u_wave/u_bank0``, against 0.69% and 0.77% for release 1.2.
+
+Test. In test mode the memories stay disabled, as in release 1.2, and their clocks are stopped at
+the gates. Scan does not reach the memories or their gates.

@@ -784,6 +784,91 @@ IR drop                         3% per rail with the macro powers scaled to 1.1 
 power at the workload           at most 48 mW (locked)
 ==============================  ===============================================================
 
+Low-power variant (release 1.4)
+-------------------------------
+
+A transceiver carries four copies of the block, so its power counts four times. Release 1.2
+draws 39.8 mW at TT on the workload, 13.45 mW of it in the five memories' clock pins: each
+memory's Liberty charges 1.345 pJ on every clock edge, whether or not its chip enable is high,
+while the workload accesses the memories in 28% of their cycles. The variant ``adccal_lp``
+clocks each memory only in the cycles in which it is accessed. It is a drop-in for release 1.2
+at 1.0 GHz, as the grade is at 1.1 GHz, and releases 1.1 to 1.3 stay as they are.
+
+What stays release 1.2's: the function and every cycle (bit-exact to the model, latency exactly
+14, the timing update 11 to 14 cycles after its sample, one-cycle updates), the testbench, the
+outline, every pin and the pin order, the M9 straps, the threshold voltages (no SLVT) and the
+hand-off set. The pins are placed from the grade's table, the port registers' mean arrival is
+held as in the grade, and the hold-repair margins are the grade's.
+
+Memory clock gating
+~~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper puts a clock gate (the units' gate wrapper, ``u_gate``) on its memory's clock.
+The gate's enable is the memory's chip enable, the same net as the macro's ``ce_in``, so the gate
+opens in exactly the cycles in which the memory reads or writes. The memory's model reads and
+writes only on an enabled edge, so outputs are the same cycle for cycle.
+
+======================  ===============================================  ======================
+memory                  clocked in a cycle in which                      share of the workload
+======================  ===============================================  ======================
+``u_wave.u_bank0``, 1   it is the bank being read, or the idle bank      54.3%, 46.5%
+                        has a write pending
+``u_snap.u_raw``        a capture or timing-pass access is made          3.4%
+``u_snap.u_cor``        a capture or spur-pass access is made            6.8%
+``u_table.u_ram``       the spur passes or resynthesis read or write it  30.5%
+======================  ===============================================  ======================
+
+The bank being read keeps its gate open every cycle, and the gates follow the bank swap at the
+period boundary in the cycle of the read select, because the enables are the read select's. The
+bank being read is clocked before the first commit too, although its data is not used then; a
+gate closed there would save about 1.4 mW more on the workload and is not built.
+
+In test mode the chip enables are low, so the memories stay disabled and their gates closed; the
+gates' test enables are tied low. After either reset, in any release order, every gate's enable
+must be known once the core reset has acted (three core clock edges), because an unknown enable
+puts an unknown on a memory's clock. The four-state check ``make lp-gate-reset-x`` holds the
+RTL and the final netlist to this in the three release orders.
+
+Clock tree
+~~~~~~~~~~
+
+A gate that drove the memory's clock pin directly would give about 230 ps of slew at TT. The
+gate therefore drives release 1.2's hang buffer beside the pin, and takes its clock from the
+register tree one level above the nearest branch, so gate and buffer stand in for a tree buffer
+and a leaf. The clock-tree stage then moves each gate's tap along the tree and sizes its hang
+buffer until the memory's clock pin lands at the mean latency of the registers that feed and read
+it. A tap that lies farther than 15 µm from the gate drives a feed buffer (BUFx4 to BUFx24), at
+the tap or halfway along the run, so that the tree net gains no more than a short stub. A choice
+that moves the mean arrival of the port registers and of one register in sixteen by more than
+1 ps is passed over. The raw snapshot memory lies about 110 µm from the nearest branch without
+a unit gate between, and is fed this way.
+
+The gate's clock leads the memory's by the hang buffer, so its enable has less time than
+``ce_in``. The enable's slack is reported as a class of its own (memory gate enables) beside
+memory reads and memory inputs.
+
+Targets
+~~~~~~~
+
+==============================  ===============================================================
+figure                          target
+==============================  ===============================================================
+power at TT on the workload     at most 33.0 mW (locked)
+setup at SS                     slack at least 0 in every mode, update loops too
+hold at FF                      at least +5 ps (locked)
+latency                         exactly 14 cycles (locked)
+die                             at most 19,602 µm² (locked), release 1.2's outline and pins
+memories' clock pins            slew at most 60 ps at TT; latency within 10 ps of the mean of the
+                                registers that feed and read the memory, at SS and at FF
+port registers' clock           mean arrival within 5 ps of release 1.2's (203.6 ps SS, 125.2 FF)
+SLVT share                      none
+synthesized cell area           at most 7,675 µm², start utilization 53 ± 1%
+IR drop                         at most 3% per rail
+==============================  ===============================================================
+
+The power figures rest on the memories' Liberty, which charges clock energy on idle edges, so
+the saving and every power figure of the variant are estimates.
+
 Memories
 --------
 

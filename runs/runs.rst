@@ -52,6 +52,11 @@ R40    ECO       grade, ECO round trial      +11.7 ps (flow)   0     +10.4 ps  �
 R41    ECO       sign-off, grade, --record   +16.0 ps          0     +10.4 ps  3         0    57,776  8,476   r15_release_1_3.rst
 R42    ECO       sign-off, grade, --release  +16.0 ps          0     +10.4 ps  3         0    57,776  8,476   r15_release_1_3.rst
 R43    ECO       sign-off, clean checkout    +16.0 ps          0     +10.4 ps  3         0    57,776  8,476   r15_release_1_3.rst
+R44    ECO       release 1.2's power groups  —                 —     —         —         —    —       —       r16_release_1_4.rst
+R45    16f42b7   variant, synthesis          met (estimate)    —     —         —         —    53,836  7,485   r16_release_1_4.rst
+R46    16f42b7   variant, final              +17.5 ps (flow)   0     +11.1 ps  14        0    57,905  8,516   r16_release_1_4.rst
+R47    16f42b7   sign-off of R46             —                 —     —         14        —    57,905  8,516   r16_release_1_4.rst
+R48    c248a5b   sign-off, variant           +22.6 ps          0     +11.0 ps  14        0    57,905  8,516   r16_release_1_4.rst
 =====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -114,6 +119,13 @@ grade's layout of release 1.3 (commit dbd695d): SIGNOFF PASS with the record che
 ran ``make signoff`` on a fresh clone of dbd695d with an empty build folder: it rebuilt R24's final
 DEF, R30's ECO layout and R41's grade layout byte for byte, and all three configurations gave
 SIGNOFF PASS with every own check passing.
+
+R44 to R48 built the low-power variant, ``adccal_lp``, release 1.2's patched RTL with its memory
+clocks gated, at 1.0 GHz. R44 grouped release 1.2's sign-off power report by kind as the variant's
+"before" column. R46 is the committed flow after the clock-tree tries that its record lists, and
+R47 its sign-off, which stopped where the netlist readers refused a buffer and its net of one name.
+R48 signed off the same layout with the nets renamed: every check passed but the record, which
+had no row yet.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
