@@ -225,3 +225,15 @@ least 16 on ungated clocks whose outputs toggle on at most 5% of edges: 37 group
 1.0 mW in all, the largest ``u_seq.round_bin_index`` (64 registers, 0.078 mW). Their whole power
 bounds the saving, each gate would bring its own branch for the tree to balance and its own enable
 path, and the goal is met by 2.6 mW without them.
+
+R49: the recorded sign-off
+--------------------------
+
+``make lp-signoff SIGNOFF_ARGS=--record`` on a layout rebuilt from the committed flow in an empty
+build folder (final DEF SHA-256 537924fb…, 57,905 cells): **SIGNOFF PASS**, 29 passed, with the
+frozen check passing against release 1.2's final DEF, which the same build folder rebuilt byte for
+byte (142eaba1…). The record check wrote the variant's 16 figures to ``runs/signoff.csv``. Every
+figure of R48 came out the same: setup +22.6 ps at SS, hold +11.0 ps at FF, 30.41 mW at TT.
+The own checks that the target runs after the sign-off (``make lp-own-checks``) all passed, with
+the same figures as in R48: the update loops +60.6 ps, every memory's clock latency within 10 ps
+of its registers' at SS, TT and FF, and every memory clocked in exactly its accesses.

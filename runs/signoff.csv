@@ -47,3 +47,19 @@ adccal_eco,setup_slack_ns,0.020879
 adccal_eco,synth_cells,53241
 adccal_eco,timed_endpoints,34220
 adccal_eco,wire_length_um,300948
+adccal_lp,bench_cycles,30267
+adccal_lp,bench_latency_cycles,14
+adccal_lp,bench_samples_per_cycle,4
+adccal_lp,cell_area_um2,8516.11
+adccal_lp,core_area_um2,18802.2
+adccal_lp,die_area_um2,19601.9
+adccal_lp,excepted_endpoints,326
+adccal_lp,exceptions,17
+adccal_lp,hold_slack_ns,0.011043
+adccal_lp,max_delays_ns,7
+adccal_lp,period_ns,1
+adccal_lp,power_mw,30.4087
+adccal_lp,setup_slack_ns,0.022552
+adccal_lp,synth_cells,53836
+adccal_lp,timed_endpoints,33908
+adccal_lp,wire_length_um,302553
