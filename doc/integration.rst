@@ -449,3 +449,12 @@ waveform bank ``u_wave/u_bank0``, against 0.69% and 0.77% for release 1.2.
 
 Test. In test mode the memories stay disabled, as in release 1.2, and their clocks are stopped at
 the gates. Scan does not reach the memories or their gates.
+
+Timing models. ``make lp-handoff`` wrote the variant's models one corner to a session and checked
+them against flat timing of its netlist and SPEF in both modes at SS, TT and FF: every judged
+difference is within 1.38 ps (``scan_in[0]`` in shift mode at TT, with 50 ps transitions), under
+the 5 ps bound, with the resets' setup left unjudged as for release 1.2. The models carry
+``core_clk``'s insertion delay, rising edge at each table's first point, as 182.14 to 224.59 ps at
+SS and 114.54 to 138.91 ps at FF, against release 1.2's 177.19 to 235.59 ps and 106.91 to 143.42
+ps: the variant's earliest and latest registers lie closer together (42.45 ps apart at SS against
+58.40 ps).

@@ -237,3 +237,14 @@ figure of R48 came out the same: setup +22.6 ps at SS, hold +11.0 ps at FF, 30.4
 The own checks that the target runs after the sign-off (``make lp-own-checks``) all passed, with
 the same figures as in R48: the update loops +60.6 ps, every memory's clock latency within 10 ps
 of its registers' at SS, TT and FF, and every memory clocked in exactly its accesses.
+
+R50: the release bars
+---------------------
+
+``signoff run signoff/adccal_lp.toml --release`` on R49's layout, which is release 1.4's (commit
+ad753bc): **SIGNOFF PASS**, 30 passed, with the record check passing (18 of 18 figures within 2%
+of ``runs/signoff.csv``) and the frozen check passing. ``make lp-handoff`` on the same layout wrote
+the views one corner to a session and passed its timing-model check: every judged port difference
+between the models and flat timing of the hand-off netlist and SPEF is within 1.38 ps
+(``scan_in[0]`` in shift mode at TT, with 50 ps transitions) in both modes at SS, TT and FF, under
+the 5 ps bound, with the resets' setup unjudged as for release 1.2.
