@@ -248,3 +248,25 @@ the views one corner to a session and passed its timing-model check: every judge
 between the models and flat timing of the hand-off netlist and SPEF is within 1.38 ps
 (``scan_in[0]`` in shift mode at TT, with 50 ps transitions) in both modes at SS, TT and FF, under
 the 5 ps bound, with the resets' setup unjudged as for release 1.2.
+
+R51: ``make signoff`` on a fresh clone
+--------------------------------------
+
+A fresh clone of ad753bc with an empty build folder ran ``make signoff`` in 3 hours 15 minutes
+(four threads for the base and the ECO, eight for the grade and the variant, as the settings give
+them), while ``.ci/run`` and the variant's own checks' failing inputs ran beside it for part of
+the time. It rebuilt release 1.1's final DEF (SHA-256 3541d74b…), the ECO's (142eaba1…), the
+grade's (78a8ce30…) and the variant's (537924fb…, R49's) byte for byte. ``adccal`` gave SIGNOFF
+PASS (28 passed), ``adccal_eco`` SIGNOFF PASS (30 passed, record 18 of 18), ``adccal_1g1`` SIGNOFF
+PASS (29 passed, record 18 of 18) and ``adccal_lp`` SIGNOFF PASS (29 passed, record 18 of 18, frozen
+passing); the lock is not applicable outside the checkout, and passes in it for all four. Every
+own check passed on the four layouts. ``make lp-handoff`` in the same clone then wrote the same
+views, netlist, SPEF and GDS as R50's, byte for byte, and its timing-model check passed with the
+same figures (within 1.38 ps).
+
+``.ci/run`` with an empty HOME on a clean clone of ad753bc passed in 27 minutes (1,604 s), with the
+variant's lock, design, bench, coverage and mutant checks and its flow through global placement,
+the equivalence proof and the early sign-off in it, while the fresh clone's sign-off shared the
+machine. ``make lp-own-checks-fails`` on R49's layout showed every own check failing on its faulty
+input again, the memory clock check among them ("u_snap.u_raw clocked in 29239 cycles without an
+access").

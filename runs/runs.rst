@@ -57,6 +57,9 @@ R45    16f42b7   variant, synthesis          met (estimate)    —     —      
 R46    16f42b7   variant, final              +17.5 ps (flow)   0     +11.1 ps  14        0    57,905  8,516   r16_release_1_4.rst
 R47    16f42b7   sign-off of R46             —                 —     —         14        —    57,905  8,516   r16_release_1_4.rst
 R48    c248a5b   sign-off, variant           +22.6 ps          0     +11.0 ps  14        0    57,905  8,516   r16_release_1_4.rst
+R49    e536c35   sign-off, --record          +22.6 ps          0     +11.0 ps  14        0    57,905  8,516   r16_release_1_4.rst
+R50    ad753bc   sign-off, --release         +22.6 ps          0     +11.0 ps  14        0    57,905  8,516   r16_release_1_4.rst
+R51    ad753bc   sign-off, clean checkout    +22.6 ps          0     +11.0 ps  14        0    57,905  8,516   r16_release_1_4.rst
 =====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -125,7 +128,12 @@ clocks gated, at 1.0 GHz. R44 grouped release 1.2's sign-off power report by kin
 "before" column. R46 is the committed flow after the clock-tree tries that its record lists, and
 R47 its sign-off, which stopped where the netlist readers refused a buffer and its net of one name.
 R48 signed off the same layout with the nets renamed: every check passed but the record, which
-had no row yet.
+had no row yet. R49 rebuilt the layout in an empty build folder and signed it off with ``--record``:
+SIGNOFF PASS. R50 ran the release bars on it, which is the variant's layout of release 1.4
+(commit ad753bc): SIGNOFF PASS with the record check passing, and the timing-model check of
+``make lp-handoff`` passing. R51 ran ``make signoff`` on a fresh clone of ad753bc with an empty
+build folder: it rebuilt release 1.1's final DEF, the ECO's, the grade's and the variant's byte for
+byte, and all four configurations gave SIGNOFF PASS with every own check passing.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
