@@ -11,7 +11,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair on the global routes, then route the touched nets again
+# Repair on the global routes, then route the touched nets again. The router writes the
+# congestion report only where edges stay over capacity, so an empty one is laid first.
+close [open $::env(BUILD_DIR)/congestion_repair.rpt w]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
