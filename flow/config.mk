@@ -21,6 +21,9 @@ export CELL_VT = $(SYNTH_VT)
 export CORE_UTILIZATION = 53
 export CORE_UTILIZATION_TOLERANCE = 1.0
 export CORE_ASPECT = 5
+# The floorplan check judges the aspect on the core or the die, within a share of its target
+export CORE_ASPECT_OUTLINE = core
+export CORE_ASPECT_TOLERANCE_PCT = 1
 # The outline of release 1.1: 53% starting utilization of its 53,765 synthesized cells
 # gives 227 rows of this width, and integration places against it.
 export CORE_WIDTH = 306.774

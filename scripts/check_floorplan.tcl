@@ -23,14 +23,15 @@ proc step {title} {
     puts "Check $::checks: $title"
 }
 
-# Settings come from the environment under make, else from the flow's settings file
-proc setting {name} {
-    if {[info exists ::env($name)]} {
-        return $::env($name)
+# Settings come from the environment under make, else from the flow's settings file and the
+# own checks' limits, the flow's settings taking precedence
+proc read_settings {} {
+    if {[info exists ::config]} {
+        return
     }
-    if {![info exists ::config]} {
-        set ::config {}
-        set file [open flow/config.mk]
+    set ::config {}
+    foreach path {scripts/checks.mk flow/config.mk} {
+        set file [open $path]
         while {[gets $file line] >= 0} {
             if {[regexp {^\s*export\s+([A-Z0-9_]+)\s*[:?]?=\s*(.*)$} $line -> key value]} {
                 dict set ::config $key [string trim $value]
@@ -38,10 +39,25 @@ proc setting {name} {
         }
         close $file
     }
+}
+
+proc setting {name} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    read_settings
     if {![dict exists $::config $name]} {
         error "setting $name is not defined"
     }
     return [dict get $::config $name]
+}
+
+proc has_setting {name} {
+    if {[info exists ::env($name)]} {
+        return [expr {[string trim $::env($name)] ne ""}]
+    }
+    read_settings
+    return [expr {[dict exists $::config $name] && [dict get $::config $name] ne ""}]
 }
 
 set netlist_file [expr {[llength $argv] > 1 ? [lindex $argv 1] : "[setting BUILD_DIR]/synth.v"}]
@@ -52,8 +68,12 @@ set file [open $def_file]
 set text [read $file]
 close $file
 
-regexp {UNITS DISTANCE MICRONS (\d+)} $text -> dbu
-regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_x0 die_y0 die_x1 die_y1
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> dbu]} {
+    error "no distance units in $def_file"
+}
+if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_x0 die_y0 die_x1 die_y1]} {
+    error "no rectangular die area in $def_file"
+}
 
 proc section {text name} {
     set start [string first "\n$name " $text]
@@ -178,12 +198,53 @@ dict for {name entry} $components {
     }
 }
 puts [format "  note: utilization of this layout %.1f%%" [expr {100.0 * $now / $core_area}]]
-set width_um [expr {($core_x1 - $core_x0) / double($dbu)}]
-set height_um [expr {($core_y1 - $core_y0) / double($dbu)}]
-if {abs($width_um / $height_um - [setting CORE_ASPECT]) > 0.05} {
-    fail [format "core aspect %.3f, not %s" [expr {$width_um / $height_um}] [setting CORE_ASPECT]]
+
+# Outline: the core from the rows, the die from its area
+set outline [setting CORE_ASPECT_OUTLINE]
+set aspect_target [setting CORE_ASPECT]
+set aspect_tolerance [setting CORE_ASPECT_TOLERANCE_PCT]
+step "outline, margins and $outline aspect $aspect_target within $aspect_tolerance%"
+set outline_misses $failures
+set core_width [expr {($core_x1 - $core_x0) / double($dbu)}]
+set core_height [expr {($core_y1 - $core_y0) / double($dbu)}]
+set die_width_um [expr {($die_x1 - $die_x0) / double($dbu)}]
+set die_height_um [expr {($die_y1 - $die_y0) / double($dbu)}]
+set outline_sizes [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width_um $die_height_um]
+
+# Compare sizes in whole nanometres
+proc nanometres {microns} {
+    return [expr {round($microns * 1000.0)}]
+}
+
+if {[has_setting CORE_WIDTH] && [has_setting CORE_HEIGHT]} {
+    if {[nanometres $core_width] != [nanometres [setting CORE_WIDTH]] ||
+        [nanometres $core_height] != [nanometres [setting CORE_HEIGHT]]} {
+        fail [format "core %.3f x %.3f um from the rows, not CORE_WIDTH x CORE_HEIGHT %s x %s um" \
+            $core_width $core_height [setting CORE_WIDTH] [setting CORE_HEIGHT]]
+    }
+    set margin [setting CORE_MARGIN]
+    foreach {side gap} [list west [expr {$core_x0 - $die_x0}] south [expr {$core_y0 - $die_y0}] \
+                           east [expr {$die_x1 - $core_x1}] north [expr {$die_y1 - $core_y1}]] {
+        if {[nanometres [expr {$gap / double($dbu)}]] != [nanometres $margin]} {
+            fail [format "%s margin %.3f um, not CORE_MARGIN %s um" $side [expr {$gap / double($dbu)}] $margin]
+        }
+    }
 } else {
-    pass [format "core aspect %.3f" [expr {$width_um / $height_um}]]
+    puts "  note: CORE_WIDTH or CORE_HEIGHT is not set, so the core's size and margins are not judged"
+}
+
+switch -- $outline {
+    core {set aspect [expr {$core_width / $core_height}]}
+    die {set aspect [expr {$die_width_um / $die_height_um}]}
+    default {error "CORE_ASPECT_OUTLINE is '$outline', not core or die"}
+}
+set aspect_error [expr {100.0 * abs($aspect - $aspect_target) / $aspect_target}]
+if {$aspect_error > $aspect_tolerance} {
+    fail [format "%s aspect %.3f lies %.2f%% from %s, beyond %s%% (%s)" $outline $aspect $aspect_error \
+        $aspect_target $aspect_tolerance $outline_sizes]
+}
+if {$failures == $outline_misses} {
+    pass [format "%s, %s aspect %.3f within %.2f%% of %s" $outline_sizes $outline $aspect $aspect_error $aspect_target]
 }
 
 # Macros
@@ -678,8 +739,25 @@ proc output_registers {pin} {
     return [dict keys $found]
 }
 
-# The register region's east edge, by the plan's widths
+# The register region's east edge, by the plan's widths, and the rows of the register-port
+# fence. The strip's fence spans the core's height, the 2:1 die's is a rectangle on the west edge.
 set register_x1 [expr {$core_x0 + $register_plan * $scale}]
+set outside 0
+set fence_y0 $core_y0
+set fence_y1 $core_y1
+if {[setting PORT_REGION_CLOCK] ne ""} {
+    if {[regexp {\n\s*-\s+register_port\s+([^;]*);} [section $text REGIONS] -> fence]} {
+        set fence_ys [lmap {-> y} [regexp -all -inline {\(\s*-?\d+\s+(-?\d+)\s*\)} $fence] {set y}]
+    }
+    if {![info exists fence_ys] || ![llength $fence_ys]} {
+        fail "no register_port fence in the layout, though PORT_REGION_CLOCK is [setting PORT_REGION_CLOCK]"
+        incr outside
+    } else {
+        set fence_y0 [tcl::mathfunc::min {*}$fence_ys]
+        set fence_y1 [tcl::mathfunc::max {*}$fence_ys]
+    }
+}
+set fence_span [format "y %.2f to %.2f um" [expr {$fence_y0 / double($dbu)}] [expr {$fence_y1 / double($dbu)}]]
 set report_file [expr {[info exists ::env(PORT_REPORT)] ? $::env(PORT_REPORT) : "[file rootname $def_file]_port_registers.txt"}]
 set report [open $report_file w]
 puts $report [format "%-16s %-48s %10s %10s %10s" pin register x_um y_um distance_um]
@@ -687,7 +765,6 @@ set groups {
     {register-port reg_req reg_we reg_addr* reg_wdata* reg_ack reg_rdata*}
     {sample in_valid in_data* out_valid out_data*}
 }
-set outside 0
 foreach group $groups {
     set title [lindex $group 0]
     set count 0
@@ -723,6 +800,12 @@ foreach group $groups {
                     [string map {\\ {}} $register] $distance $name [expr {$register_x1 / double($dbu)}]]
                 incr outside
             }
+            set top [expr {$y + round([lindex [dict get $sizes $master] 1] * $dbu)}]
+            if {$title eq "register-port" && ($y < $fence_y0 || $top > $fence_y1)} {
+                fail [format "register-port register %s lies %.2f um from %s, outside the fence's rows (%s)" \
+                    [string map {\\ {}} $register] $distance $name $fence_span]
+                incr outside
+            }
         }
     }
     puts [format "  %s: %d registers, farthest %.2f um (%s)" $title $count $farthest [string map {\\ {}} $farthest_name]]
@@ -730,7 +813,8 @@ foreach group $groups {
 close $report
 puts "  distances of every port register: $report_file"
 if {!$outside} {
-    pass [format "every register-port register within the register region (east edge %.2f um)" [expr {$register_x1 / double($dbu)}]]
+    pass [format "every register-port register within the register region (east edge %.2f um) and the fence's rows (%s)" \
+        [expr {$register_x1 / double($dbu)}] $fence_span]
 }
 
 # Sample pins: every data bit's port buffer and register within the specification's reach
