@@ -9,6 +9,10 @@ endif
 ifeq ($(VARIANT),adccal_lp)
 include lp/config.mk
 endif
+# The 2:1 derivative's settings, for a sub-make that builds it likewise
+ifeq ($(VARIANT),adccal_2to1)
+include 2to1/config.mk
+endif
 include tools/tools.mk
 
 .DEFAULT_GOAL := place
@@ -47,14 +51,14 @@ synth: $(BUILD_DIR)/synth.v
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 PIN_SCRIPT ?= flow/pins.tcl
 FLOORPLAN_SCRIPTS := flow/setup.tcl $(FLOORPLAN_SCRIPT) flow/strip.tcl flow/scan_swap.tcl \
-                     flow/macros.tcl flow/regions.tcl $(PIN_SCRIPT) flow/pdn.tcl
+                     flow/macros.tcl flow/regions.tcl $(PIN_SCRIPT) flow/pdn.tcl $(FLOORPLAN_EXTRA_SCRIPTS)
 FLOORPLAN_SETTINGS := DESIGN_TOP DESIGN_MACROS CELL_VT CORE_UTILIZATION CORE_ASPECT CORE_WIDTH \
                       CORE_HEIGHT CORE_MARGIN REGION_WIDTHS LANE_GUIDES LANE_REGION_TYPE LANE_PATTERNS PORT_REGION_CLOCK PORT_REGION_UTILIZATION MACRO_HALO MACRO_PIN_CHANNEL \
                       MACRO_BANK_UPPER MACRO_BANK_LOWER MACRO_RAW MACRO_CORRECTED \
                       MACRO_TABLE TAP_CELL TAP_DISTANCE PIN_LAYER_H PIN_LAYER_V SIGNAL_LAYERS \
                       CLOCK_LAYERS PNR_DONT_USE PDN_M9_WIDTH PDN_M9_SPACING PDN_M9_PITCH \
                       PDN_RAIL_VIA_COLUMNS PDN_RAIL_VIA_PITCH PDN_MACRO_HALO PDN_MACRO_M5_WIDTH PDN_MACRO_M5_PITCH \
-                      PDN_MACRO_M8_WIDTH PDN_MACRO_M8_PITCH PDN_MACRO_VIA_ROWS
+                      PDN_MACRO_M8_WIDTH PDN_MACRO_M8_PITCH PDN_MACRO_VIA_ROWS $(FLOORPLAN_EXTRA_SETTINGS)
 
 $(STAMPS)/floorplan.hash: $(BUILD_DIR)/synth.v FORCE
 	$(call input_hash,$(BUILD_DIR)/synth.v $(FLOORPLAN_SCRIPTS) $(FLOW_SDC),$(FLOORPLAN_SETTINGS))
@@ -111,11 +115,16 @@ place: $(BUILD_DIR)/3_place.odb $(BUILD_DIR)/place.png
 image: $(BUILD_DIR)/place.png
 
 # Continuous integration: the function checks, then synthesis through global placement and
-# the checks, of the base, the 1.1 GHz grade and the low-power variant side by side
+# the checks, of the base, the 1.1 GHz grade, the low-power variant and the 2:1 derivative
 ci: ci-verify eco-verify grade-verify lp-verify ci-flows
 
+# The four flows run side by side with the layout tool at four threads each, about the machine's
+# 15 cores. Synthesis keeps each level's thread count, so that the netlists are the releases'.
+CI_FLOW_THREADS := 4
+
 ci-flows:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-flow grade-ci-flow lp-ci-flow
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-flow grade-ci-flow lp-ci-flow 2to1-ci-flow \
+	    PNR_THREADS=$(CI_FLOW_THREADS)
 
 # Sign-off's function checks on the sources, and the generated cases against their generator
 CI_THREADS ?= 8
@@ -278,7 +287,7 @@ route: $(BUILD_DIR)/5_route.odb
 
 # ECO round on the routed database for what extraction shows
 ECO_SCRIPT ?= flow/eco.tcl
-ECO_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/stage_reports.tcl $(ECO_SCRIPT)
+ECO_SCRIPTS := flow/corners.tcl flow/reports.tcl flow/stage_reports.tcl $(ECO_SCRIPT) $(ECO_EXTRA_SCRIPTS)
 ECO_SETTINGS := FLOW_CORNERS CELL_VT PNR_DONT_USE SIGNAL_LAYERS CLOCK_LAYERS ECO_SETUP_MARGIN ECO_HOLD_MARGIN \
                 $(ECO_EXTRA_SETTINGS)
 
@@ -529,23 +538,54 @@ check-timing-models-fails:
 	$(call report_fault,missing,rm flat_shift_FF.txt,flat_shift_FF.txt is missing,a missing report)
 	$(call report_fault,no_arc,sed -i -E 's/^port scan_in\[3\] input .*/port scan_in[3] input setup none hold none/' model_shift_FF.txt,scan_in[3] has a setup path in the block and no arc in the model,a scan input without arcs in the model)
 
-# Sign-off: every stage from the netlist to the GDS, every check of the sign-off command,
-# then the project's own checks on the final layout, and the same for release 1.2's ECO on
-# that layout, for the 1.1 GHz grade and for the low-power variant. All run before the verdict.
-# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+# Sign-off: every release's layout from its netlist to the GDS, then each level's checks of
+# the sign-off command and the project's own checks on its final layout: release 1.1's layout,
+# release 1.2's ECO on it, the 1.1 GHz grade, the low-power variant and the 2:1 derivative.
+# The layouts are built three at a time at their own thread counts, so that each repeats
+# exactly. The five levels are then judged side by side at three threads each, which fill the
+# machine's 15 cores together. All run before the verdict.
+# SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
+SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff lp-signoff 2to1-signoff
+LEVEL_THREADS := 3
 
 # Each exit status goes to a file, so that `make -n signoff` runs nothing but the checks'
 # own dry run.
 SIGNOFF_STATUS := $(BUILD_DIR)/signoff_status.txt
+BASE_SIGNOFF_STATUS := $(BUILD_DIR)/base_signoff_status.txt
 
-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.png
-	signoff run signoff/adccal.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo "signoff $$?" > $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory own-checks; echo "own-checks $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory eco-signoff; echo "eco-signoff $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory grade-signoff; echo "grade-signoff $$?" >> $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory lp-signoff; echo "lp-signoff $$?" >> $(SIGNOFF_STATUS)
-	@cat $(SIGNOFF_STATUS); ! grep -qv ' 0$$' $(SIGNOFF_STATUS)
+.PHONY: layouts base-layout grade-layout lp-layout 2to1-layout base-signoff
+
+layouts:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target base-layout eco-gds grade-layout lp-layout 2to1-layout
+
+base-layout: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.png
+
+grade-layout: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) gds final-image
+
+lp-layout: $(LP_BUILD)/synth.v
+	$(LP_MAKE) gds final-image
+
+2to1-layout: $(DERIV_BUILD)/synth.v
+	$(DERIV_MAKE) gds final-image
+
+signoff:
+	@mkdir -p $(BUILD_DIR)
+	$(MAKE) --no-print-directory layouts; echo "layouts $$?" > $(SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory -j 5 --output-sync=target -k $(SIGNOFF_LEVELS) \
+	    SIGNOFF_THREADS=$(LEVEL_THREADS) OWN_THREADS=$(LEVEL_THREADS); echo "levels $$?" >> $(SIGNOFF_STATUS)
+	@cat $(SIGNOFF_STATUS) $(BASE_SIGNOFF_STATUS) $(ECO_BUILD)/signoff_status.txt $(GRADE_BUILD)/signoff_status.txt \
+	    $(LP_BUILD)/signoff_status.txt $(DERIV_BUILD)/signoff_status.txt
+	@! cat $(SIGNOFF_STATUS) $(BASE_SIGNOFF_STATUS) | grep -qv ' 0$$'
+
+# Release 1.1's layout alone
+SIGNOFF_THREADS ?=
+
+base-signoff: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.png
+	signoff run signoff/adccal.toml -j $(or $(SIGNOFF_THREADS),$(FLOW_THREADS)) $(SIGNOFF_ARGS); echo "signoff $$?" > $(BASE_SIGNOFF_STATUS)
+	$(MAKE) --no-print-directory own-checks; echo "own-checks $$?" >> $(BASE_SIGNOFF_STATUS)
+	@cat $(BASE_SIGNOFF_STATUS); ! grep -qv ' 0$$' $(BASE_SIGNOFF_STATUS)
 
 # Timing and electrical checks alone, between layouts, in a folder of their own so that
 # the last whole run's reports stay
@@ -557,6 +597,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include 2to1/2to1.mk
 
 # Cells, flip-flops and area per unit of the synthesized netlist, and the RTL's largest operators
 unit-table: $(BUILD_DIR)/synth.v

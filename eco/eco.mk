@@ -201,7 +201,7 @@ eco-own-checks: $(ECO_BUILD)/6_final.odb $(ECO_SOURCES)/applied eco-spef
 ECO_SIGNOFF_STATUS := $(ECO_BUILD)/signoff_status.txt
 
 eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_SOURCES)/applied
-	signoff run signoff/adccal_eco.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS); echo "eco-signoff $$?" > $(ECO_SIGNOFF_STATUS)
+	signoff run signoff/adccal_eco.toml -j $(or $(SIGNOFF_THREADS),$(FLOW_THREADS)) $(SIGNOFF_ARGS); echo "eco-signoff $$?" > $(ECO_SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) eco-own-checks; echo "eco-own-checks $$?" >> $(ECO_SIGNOFF_STATUS)
 	@cat $(ECO_SIGNOFF_STATUS); ! grep -qv ' 0$$' $(ECO_SIGNOFF_STATUS)
 

@@ -121,7 +121,7 @@ GRADE_SIGNOFF_STATUS := $(GRADE_BUILD)/signoff_status.txt
 
 grade-signoff: $(GRADE_BUILD)/synth.v $(ECO_BUILD)/6_final.odb
 	$(GRADE_MAKE) gds final-image
-	signoff run signoff/adccal_1g1.toml -j $(GRADE_SIGNOFF_THREADS) $(SIGNOFF_ARGS); echo "grade-signoff $$?" > $(GRADE_SIGNOFF_STATUS)
+	signoff run signoff/adccal_1g1.toml -j $(or $(SIGNOFF_THREADS),$(GRADE_SIGNOFF_THREADS)) $(SIGNOFF_ARGS); echo "grade-signoff $$?" > $(GRADE_SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory grade-own-checks; echo "grade-own-checks $$?" >> $(GRADE_SIGNOFF_STATUS)
 	@cat $(GRADE_SIGNOFF_STATUS); ! grep -qv ' 0$$' $(GRADE_SIGNOFF_STATUS)
 

@@ -143,7 +143,7 @@ LP_SIGNOFF_STATUS := $(LP_BUILD)/signoff_status.txt
 
 lp-signoff: $(LP_BUILD)/synth.v $(ECO_BUILD)/6_final.odb
 	$(LP_MAKE) gds final-image
-	signoff run signoff/adccal_lp.toml -j $(LP_SIGNOFF_THREADS) $(SIGNOFF_ARGS); echo "lp-signoff $$?" > $(LP_SIGNOFF_STATUS)
+	signoff run signoff/adccal_lp.toml -j $(or $(SIGNOFF_THREADS),$(LP_SIGNOFF_THREADS)) $(SIGNOFF_ARGS); echo "lp-signoff $$?" > $(LP_SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory lp-own-checks; echo "lp-own-checks $$?" >> $(LP_SIGNOFF_STATUS)
 	@cat $(LP_SIGNOFF_STATUS); ! grep -qv ' 0$$' $(LP_SIGNOFF_STATUS)
 

@@ -26,6 +26,11 @@ report_late_stage eco_start
 set before [net_states $block]
 global_route -start_incremental
 
+# Size the memories' clock cells first where a level asks for it
+if {[info exists ::env(ECO_MEMORY_TRIM)] && $::env(ECO_MEMORY_TRIM) ne ""} {
+    source $::env(ECO_MEMORY_TRIM)
+}
+
 # Repair slew and capacitance with a margin, the test controls' nets with their case analysis
 # lifted, as the sign-off judges them: a constant scan enable carries no edge, and its tree's
 # slew went unseen up to 5% over the limit. The constraints are read again after.

@@ -139,8 +139,13 @@ report_clock_latency
 # Hold the port registers' mean arrival where release 1.1's tree put it at the same stage, by
 # sizing their leaves and the buffers above them within the tree's own cells. A top closed with
 # release 1.2's models keeps its interface timing only if the routed arrival stays within 5 ps.
+# A level with timing models of its own gives no arrival, and its port registers keep the tree's.
 source grade/flow/port_clock.tcl
-hold_port_arrival $::env(CTS_PORT_ARRIVAL) $::env(CTS_PORT_WINDOW) $::env(CTS_PORT_SIZES)
+if {[info exists ::env(CTS_PORT_ARRIVAL)] && $::env(CTS_PORT_ARRIVAL) ne ""} {
+    hold_port_arrival $::env(CTS_PORT_ARRIVAL) $::env(CTS_PORT_WINDOW) $::env(CTS_PORT_SIZES)
+} else {
+    puts "Port clock: no arrival to hold, the port registers keep the tree's"
+}
 
 # Move each memory's gate along the tree, and size its hang buffer, until the clock pin lands
 # at its registers' mean latency. The nearest branch leaves a memory far from its registers'
