@@ -22,11 +22,13 @@ include tools/tools.mk
 STAMPS := $(BUILD_DIR)/stamps
 
 # A stage reruns when the hash of its inputs changes, not when their dates do. Each
-# stamp holds that hash and is rewritten only when the hash differs.
+# stamp holds that hash and is rewritten only when the hash differs. The hash is written to a
+# file of the shell's own, since the levels' checks may hash the same stamp side by side.
 define input_hash
 	@mkdir -p $(STAMPS)
-	@{ $(foreach variable,$(2),echo '$(variable)=$($(variable))';) sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+	@new=$@.$$$$.new; \
+	{ $(foreach variable,$(2),echo '$(variable)=$($(variable))';) sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
 # Synthesis

@@ -31,6 +31,14 @@ if {[llength $memory_gate_enables]} {
     worst "memory gate enables" -to $memory_gate_enables
 }
 worst "memory reads" -from $memory_outputs
+set bank_outputs [get_pins -quiet -of_objects [get_cells -quiet u_wave.u_bank*.u_mem] -filter "direction == output"]
+if {[llength $bank_outputs]} {
+    worst "bank reads" -from $bank_outputs
+}
+set lane_registers [get_cells -quiet -filter "is_sequential" {u_front* u_diff* u_tcorr* u_spur* u_window.*}]
+if {[llength $lane_registers]} {
+    worst "into the lanes" -to [get_pins -quiet -of_objects $lane_registers -filter "direction == input"]
+}
 worst "memory inputs" -to $memory_inputs
 worst "in_valid" -from [get_ports in_valid]
 worst "in_data" -from [get_ports {in_data[*]}]
