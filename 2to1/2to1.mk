@@ -19,9 +19,9 @@ DERIV_MAKE = $(MAKE) --no-print-directory VARIANT=$(DERIV_LEVEL) -o $(DERIV_BUIL
 
 ifeq ($(VARIANT),)
 
-# Release 1.4's netlist, copied only when its content differs, so that the stages behind it
-# see the same input
-$(DERIV_BUILD)/synth.v: $(LP_BUILD)/synth.v
+# Release 1.4's netlist, compared on every call and copied only when its content differs, so
+# that the stages behind it see the same input
+$(DERIV_BUILD)/synth.v: $(LP_BUILD)/synth.v FORCE
 	@mkdir -p $(DERIV_BUILD)
 	cmp -s $< $@ || cp $< $@
 
@@ -112,19 +112,22 @@ DERIV_SIGNOFF_STATUS := $(DERIV_BUILD)/signoff_status.txt
 	$(MAKE) --no-print-directory 2to1-own-checks; echo "2to1-own-checks $$?" >> $(DERIV_SIGNOFF_STATUS)
 	@cat $(DERIV_SIGNOFF_STATUS); ! grep -qv ' 0$$' $(DERIV_SIGNOFF_STATUS)
 
-# Own checks of the derivative's final layout and hand-off SPEF: release 1.4's, run with the
-# derivative's settings so that the floorplan check judges its own outline and regions. The port
-# registers' arrival is the derivative's own, so their skew is bounded and their arrival reported.
+# Own checks of the derivative's final layout and hand-off SPEF: release 1.4's, run in the base's
+# make, since a make with the derivative's settings would rebuild the layout under the checks'
+# files. The floorplan check goes through the derivative's make, so that it judges its own outline
+# and regions. The port registers' arrival is the derivative's own, so their skew is bounded and
+# their arrival reported.
 DERIV_CHECK_DIR := build/checks_2to1
 DERIV_FINAL := $(DERIV_BUILD)/6_final
-DERIV_OWN_ARGS = VARIANT=$(DERIV_LEVEL) OWN_NETLIST=$(DERIV_FINAL).v OWN_DEF=$(DERIV_FINAL).def \
+DERIV_OWN_CHECKS := $(subst floorplan,2to1-floorplan,$(LP_OWN_CHECKS))
+DERIV_OWN_ARGS = OWN_NETLIST=$(DERIV_FINAL).v OWN_DEF=$(DERIV_FINAL).def \
                  OWN_LAYOUT=$(DERIV_FINAL).odb OWN_SYNTH=$(DERIV_BUILD)/synth.v \
                  OWN_SPEF=$(DERIV_BUILD)/views/$(DESIGN_TOP).spef OWN_DIR=$(DERIV_CHECK_DIR) \
                  ECO_NETLIST=$(DERIV_FINAL).v ECO_RESET_TB=$(LP_RESET_TB) LP_NETLIST=$(DERIV_FINAL).v \
                  LP_CHECK_DIR=$(DERIV_CHECK_DIR)/lp
 
 2to1-own-checks: 2to1-spef $(LP_SOURCES)/applied
-	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(LP_OWN_CHECKS)" $(DERIV_OWN_ARGS)
+	$(MAKE) --no-print-directory -f $(OWN_CHECKS_MAKEFILE) own-checks OWN_CHECKS="$(DERIV_OWN_CHECKS)" $(DERIV_OWN_ARGS)
 
 endif
 

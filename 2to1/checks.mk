@@ -1,4 +1,10 @@
-# Floorplan check faults of the 2:1 derivative
+# Floorplan check of the 2:1 derivative and its faults
+
+# The own checks' floorplan step, with the derivative's settings
+2to1-floorplan:
+	@mkdir -p $(DERIV_CHECK_DIR)
+	PORT_REPORT=$(DERIV_CHECK_DIR)/port_registers.txt SAMPLE_REPORT=$(DERIV_CHECK_DIR)/sample_pins.txt \
+	$(DERIV_MAKE) check-floorplan CHECK_DEF=$(DERIV_FINAL).def
 
 # The check on a faulty copy of the derivative's global placement, with the derivative's
 # settings. This passes only if the check fails and shows the planted fault.

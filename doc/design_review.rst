@@ -213,6 +213,32 @@ LP-3   medium    The base's hold-repair margins of 5, 5 and 3    The variant rep
                  memory pins adding hold work.                                                        ps) against the
                                                                                                       flow's last report
                                                                                                       (+11.1 ps), R48
+OD-1   high      The requirement's 5:1 strip is replaced for     The specification states the         own check
+                 this level by an own check, and the locked      derivative's own outline target, a   ``floorplan`` on the
+                 limits bound only the die's area, so a pass     2:1 die at 53% start, beside the     derivative (R55) and
+                 could be read as meeting the strip.             strip's, which releases 1.1 to 1.4   on release 1.4 (R57)
+                                                                 keep. The README shows the outline
+                                                                 against its own target with the
+                                                                 strip named beside it.
+OD-2   medium    359 rows by 3,592 sites give a 2.001 core, but  358 rows by 3,620 sites: core        floorplan check's
+                 the die with its 1.08 µm margins is 1.979:1,    195.48 × 96.66 µm (52.73%), die      outline item, seen
+                 1.04% off, and the slot holds the die.          197.64 × 98.82 µm (2.000), with the  failing on the
+                                                                 aspect judged on the die.            359-row outline
+                                                                                                      (``make
+                                                                                                      2to1-floorplan-
+                                                                                                      fails``)
+OD-3   medium    The base's region, macro and pin scripts and    The derivative's own floorplan,      own check
+                 the floorplan check cannot express a            region and pin scripts, the          ``floorplan`` (R55),
+                 rectangular fence or a register port over part  floorplan stage's rebuild key        seen failing with one
+                 of the west edge.                               covering them, and a floorplan       sample register moved
+                                                                 check that reads the outline and     12 µm north (``make
+                                                                 the fence from the settings and the  2to1-floorplan-
+                                                                 layout.                              fails``)
+OD-4   medium    A fourth flow in CI leaves no room under 30     The derivative's CI flow starts      ``.ci/run`` on a
+                 minutes.                                        from release 1.4's netlist, and the  clean clone with an
+                                                                 four flows run side by side with     empty HOME (R58)
+                                                                 the layout tool at four threads
+                                                                 each.
 =====  ========  ==============================================  ===================================  =====================
 
 The budgets that the review recomputed and found to hold are derived in the specification: the

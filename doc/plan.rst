@@ -869,6 +869,104 @@ IR drop                         at most 3% per rail
 The power figures rest on the memories' Liberty, which charges clock energy on idle edges, so
 the saving and every power figure of the variant are estimates.
 
+2:1 derivative (release 1.5)
+----------------------------
+
+A chip floorplan may give each of the four channel blocks a 2:1 slot instead of the 5:1 strip.
+The derivative ``adccal_2to1`` is release 1.4's block for such a slot: the same RTL, testbench,
+constraints in both modes, synthesis and netlist, the same function, clocks, port budgets and
+targets, and the same edges (converter samples on the south long edge, corrected samples on the
+north long edge, the register port, its clock and scan on the west short edge). The outline, and
+with it the floorplan, pins, power grid and clock tree, is new. The requirement's 5:1 strip
+stays met by releases 1.1 to 1.4, which are not changed.
+
+Outline
+~~~~~~~
+
+The slot's target, for this level only, is a 2:1 die at 53% starting utilization, judged on the
+die because the slot holds the die. The core keeps release 1.4's area, 7,484.7 µm² of cells and
+2,477.9 µm² of macros, in whole rows of 0.27 µm and sites of 0.054 µm. With the 1.08 µm margins
+the die is 2:1 exactly when the sites number ten times the rows plus 40. The smallest such core
+at or under 53% has 358 rows of 3,620 sites:
+
+=====================  ====================  =====================================================
+outline                size (µm)             note
+=====================  ====================  =====================================================
+core                   195.48 × 96.66        18,895 µm², 52.73% at the start
+die                    197.64 × 98.82        19,531 µm², aspect 2.000, under the 19,602 µm² limit
+357 rows, 3,610 sites  194.94 × 96.39 core   53.02%, over 53%
+359 rows, 3,592 sites  193.968 × 96.93 core  core 2.001, but die 196.128 × 99.09 is 1.979:1
+=====================  ====================  =====================================================
+
+The floorplan check judges the die's aspect within 1% of 2.0, the core's size and the margins
+from the level's settings, and starting utilization within 53 ± 1%.
+
+Regions, fence and macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The regions keep the strip's order from west to east, each taller and narrower:
+
+=============  =========  ==================================================================
+region         width      contents
+=============  =========  ==================================================================
+register       5.40 µm    the register-port fence, against the west edge
+datapath       52.0 µm    lanes 0 to 3 in quarters of 13 µm, each lane's inputs south and
+                          outputs north over its own quarter
+bank column    40.0 µm    both waveform banks stacked from the north edge, pins west to the
+                          lanes, and the corrected snapshot back to back, pins east
+spur           42.0 µm    correlator, level estimator, register file, sequencer and
+                          synthesizer, with the table at the east end, pins west
+timing         56.08 µm   timing estimator, with the raw snapshot against the east edge
+=============  =========  ==================================================================
+
+The fence holds the port's 272 ``reg_clk`` registers and the logic that feeds them (46.0 µm²) at
+40% utilization, as in the strip. A full-height fence would be about 1.2 µm wide, less a row's end
+cap, which is narrower than a 1.35 µm scan flop. The fence is therefore a rectangle as wide as the
+register region and 79 rows tall (5.40 × 21.33 µm, y 38.88 to 60.21 µm), centred on the west
+edge.
+
+Each 42 µm macro stands against the north edge with its pin edge facing its logic, which leaves
+about 55.7 µm of rows beneath. The raw snapshot is mirrored top to bottom, pins still west.
+The kit's view puts its clock pin at the top of the pin edge, at the die's north-east corner,
+where the register tree has no branch. Mirrored, the pin lies at the bottom beside the estimator.
+The macro then stands half an M4 pitch (0.024 µm) lower, so that its mirrored M4 pins land on
+the tracks, and its top lies 0.036 µm below the core's.
+
+Pins
+~~~~
+
+Each lane's sample pins spread evenly over its 13 µm quarter, 1 µm in from each side, with the
+strip's reach (port buffer within 5 µm, register within 10 µm of the pin). The 79 register-port
+pins (``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``,
+``reg_ack``, ``reg_rdata``) lie in that order on the west edge over the fence's rows. The core
+reset, ``test_mode``, ``scan_en`` and scan chains 0 to 3 lie within 10 µm below the fence, and
+chains 4 to 7 within 10 µm above it, each group 1 µm from the fence. ``core_clk`` lies at the
+middle of the south edge. Pins are on M4 (west) and M5 (south and north).
+
+Power grid
+~~~~~~~~~~
+
+The grid is laid anew for the outline with the strip's widths and pitch: 54 M9 straps, 1.6 µm
+wide at a 7.2 µm pitch per net, alternating VDD and VSS over the core's height, and every M1 and
+M2 rail rises to each M9 strap that crosses it. M8 and M5 straps lie over the macros only.
+
+Clock tree
+~~~~~~~~~~
+
+The clock-tree step is release 1.4's, with each memory's gate one level above its hang buffer and
+each memory's clock pin at its registers' latency. The derivative's timing models are new, so its
+port registers keep the arrival that the tree gives them, and the step that holds release 1.1's
+arrival is not run. On the routed wires the raw snapshot's and the table's clock pins land about
+15 ps later than the tree's estimate, so the ECO round first sizes each memory's gate (ICGx1 to
+ICGx4, RVT or LVT) and hang buffer (BUFx4 to BUFx16f) together for the pin nearest its registers'
+mean latency at SS, within the 60 ps slew limit. The hold-repair margins are the grade's (10, 10
+and 8 ps).
+
+Targets are release 1.4's (see its table), with the die's outline above in place of release 1.2's
+outline and pins, and no bound on the port registers' arrival, which is reported against release
+1.4's. Setup is reported against release 1.4's +22.6 ps and not gated on it, because the worst
+path lies inside the timing estimator, whose region changes shape.
+
 Memories
 --------
 
