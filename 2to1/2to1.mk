@@ -73,15 +73,16 @@ $(DERIV_BUILD)/synth.v: $(LP_BUILD)/synth.v FORCE
 	convert $(DERIV_BUILD)/final.png -colors 64 runs/layout_2to1.png
 
 # Continuous integration: the derivative's lock and design checks, and its flow through global
-# placement from release 1.4's netlist with the flow checks, the floorplan check, the proof
-# against release 1.4's RTL and the early sign-off. Its function checks are release 1.4's on the
-# same RTL, which lp-verify runs.
+# placement from release 1.4's netlist with the flow checks, the floorplan check and its two faults,
+# the proof against release 1.4's RTL and the early sign-off. Its function checks are release
+# 1.4's on the same RTL, which lp-verify runs.
 2to1-ci-flow: $(DERIV_BUILD)/synth.v
 	signoff run signoff/adccal_2to1.toml --only lock,design -j 2 --out build/signoff/ci_2to1
 	$(MAKE) --no-print-directory 2to1-netlist-check
 	$(DERIV_MAKE) global
 	$(DERIV_MAKE) ci-checks
 	$(DERIV_MAKE) check-floorplan CHECK_DEF=$(DERIV_BUILD)/3_1_global.def
+	$(MAKE) --no-print-directory 2to1-floorplan-fails
 	$(DERIV_MAKE) equiv RTL_DIR=$(LP_SOURCES)/rtl RTL_FILES="$(LP_RTL_FILES)"
 	signoff run signoff/adccal_2to1.toml --early $(DERIV_BUILD)/3_1_global.def
 
@@ -119,7 +120,7 @@ DERIV_SIGNOFF_STATUS := $(DERIV_BUILD)/signoff_status.txt
 # their arrival reported.
 DERIV_CHECK_DIR := build/checks_2to1
 DERIV_FINAL := $(DERIV_BUILD)/6_final
-DERIV_OWN_CHECKS := $(subst floorplan,2to1-floorplan,$(LP_OWN_CHECKS))
+DERIV_OWN_CHECKS := $(patsubst floorplan,2to1-floorplan-check,$(LP_OWN_CHECKS))
 DERIV_OWN_ARGS = OWN_NETLIST=$(DERIV_FINAL).v OWN_DEF=$(DERIV_FINAL).def \
                  OWN_LAYOUT=$(DERIV_FINAL).odb OWN_SYNTH=$(DERIV_BUILD)/synth.v \
                  OWN_SPEF=$(DERIV_BUILD)/views/$(DESIGN_TOP).spef OWN_DIR=$(DERIV_CHECK_DIR) \

@@ -1,7 +1,7 @@
 # Floorplan check of the 2:1 derivative and its faults
 
 # The own checks' floorplan step, with the derivative's settings
-2to1-floorplan:
+2to1-floorplan-check:
 	@mkdir -p $(DERIV_CHECK_DIR)
 	PORT_REPORT=$(DERIV_CHECK_DIR)/port_registers.txt SAMPLE_REPORT=$(DERIV_CHECK_DIR)/sample_pins.txt \
 	$(DERIV_MAKE) check-floorplan CHECK_DEF=$(DERIV_FINAL).def
