@@ -544,12 +544,14 @@ check-timing-models-fails:
 # the sign-off command and the project's own checks on its final layout: release 1.1's layout,
 # release 1.2's ECO on it, the 1.1 GHz grade, the low-power variant and the 2:1 derivative.
 # The layouts are built three at a time at their own thread counts, so that each repeats
-# exactly. The five levels are then judged side by side at three threads each, which fill the
-# machine's 15 cores together. All run before the verdict.
+# exactly. The five levels are then judged three at a time at five threads each, which fill the
+# machine's 15 cores; a sign-off run takes up to about 13 GB, so five at once would not fit in
+# memory. All run before the verdict.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff lp-signoff 2to1-signoff
-LEVEL_THREADS := 3
+LEVEL_JOBS := 3
+LEVEL_THREADS := 5
 
 # Each exit status goes to a file, so that `make -n signoff` runs nothing but the checks'
 # own dry run.
@@ -575,7 +577,7 @@ lp-layout: $(LP_BUILD)/synth.v
 signoff:
 	@mkdir -p $(BUILD_DIR)
 	$(MAKE) --no-print-directory layouts; echo "layouts $$?" > $(SIGNOFF_STATUS)
-	$(MAKE) --no-print-directory -j 5 --output-sync=target -k $(SIGNOFF_LEVELS) \
+	$(MAKE) --no-print-directory -j $(LEVEL_JOBS) --output-sync=target -k $(SIGNOFF_LEVELS) \
 	    SIGNOFF_THREADS=$(LEVEL_THREADS) OWN_THREADS=$(LEVEL_THREADS); echo "levels $$?" >> $(SIGNOFF_STATUS)
 	@cat $(SIGNOFF_STATUS) $(BASE_SIGNOFF_STATUS) $(ECO_BUILD)/signoff_status.txt $(GRADE_BUILD)/signoff_status.txt \
 	    $(LP_BUILD)/signoff_status.txt $(DERIV_BUILD)/signoff_status.txt

@@ -458,3 +458,68 @@ the 5 ps bound, with the resets' setup left unjudged as for release 1.2. The mod
 SS and 114.54 to 138.91 ps at FF, against release 1.2's 177.19 to 235.59 ps and 106.91 to 143.42
 ps: the variant's earliest and latest registers lie closer together (42.45 ps apart at SS against
 58.40 ps).
+
+The 2:1 derivative
+------------------
+
+Release 1.5 adds ``adccal_2to1``, release 1.4's block for a 2:1 slot. Its function, latency,
+resets, constraints, port budgets and test mode are release 1.4's, and its netlist is release
+1.4's synthesized netlist. Its abstract, pins, supply straps, clock trees and timing models are
+its own, so a top must take its views from ``make 2to1-handoff`` (``build/adccal_2to1/handoff``,
+the same files and names as release 1.4's). The figures below are from its sign-off and own checks
+(run R55) and its hand-off set, beside release 1.4's (R48).
+
+Outline and pins. The abstract is 197.64 × 98.82 µm (19,531 µm², aspect 2.000) around a core of
+195.48 × 96.66 µm. Place it unrotated with its south edge facing the converter, as the strip.
+
+=====  ====  ======  =======  ======  ===================  ======================
+edge   pins  inputs  outputs  layer   span, derivative     span, release 1.4
+=====  ====  ======  =======  ======  ===================  ======================
+west   98    57      41       M4      28.752 .. 70.152 µm  17.616 .. 49.128 µm
+south  50    50      0        M5      7.872 .. 98.856 µm   6.864 .. 154.488 µm
+north  65    0       65       M5      7.776 .. 57.144 µm   6.72 .. 85.416 µm
+=====  ====  ======  =======  ======  ===================  ======================
+
+Each lane's samples enter and leave over its own 13 µm quarter, lane 0 at the west. The register
+port's 79 pins lie in order between y = 40.9 and 48.3 µm, beside the register-port fence (y 38.9
+to 60.2 µm). The core reset, ``test_mode``, ``scan_en`` and scan chains 0 to 3 lie just below it,
+chains 4 to 7 just above. ``core_clk`` enters at the middle of the south edge (x = 98.844 µm).
+Every ``in_data`` and ``out_data`` pin has its port buffer within 1.6 µm and its register within
+2.4 µm (R55's layout). The east edge has no pins.
+
+Power. VDD and VSS each have 27 straps on M9, 1.6 µm wide at a 7.2 µm pitch for each net,
+alternating and running the core's height (y from 1.04 to 97.78 µm). Connect the top's grid to
+them on M9 or above. At the workload the derivative draws an estimated 30.0 mW at TT, 42.9 mA at
+0.7 V, against 30.4 mW (43.4 mA) for release 1.4. Fed at its own M9 straps as ideal sources, it
+drops 0.53% (3.68 mV) on VDD and 0.59% (4.12 mV) on VSS, both worst at the waveform bank
+``u_wave/u_bank0``, as release 1.4 does (0.53% and 0.59%).
+
+Clocks. The derivative's trees are built anew, and its port registers keep the arrival that the
+tree gives them. Its clocks arrive about 20 ps earlier than release 1.4's:
+
+===================================  =================  =================
+``core_clk``                         SS                 FF
+===================================  =================  =================
+port registers' mean, derivative     190.9 ps           117.6 ps
+port registers' mean, 1.4            203.9 ps           125.9 ps
+port registers' range, derivative    186.6 to 195.4 ps  114.4 to 122.7 ps
+all registers' mean, derivative      191.9 ps           116.4 ps
+all registers' mean, 1.4             213.7 ps           130.9 ps
+===================================  =================  =================
+
+The port registers spread over 8.9 ps at SS against 18.5 ps in release 1.4, and the sign-off puts
+each within 5.4 ps of their mean. ``reg_clk``'s mean at the port registers is 58.0 ps at SS and 35.7 ps at FF. Each
+memory's clock pin lands within 4.6 ps of the mean of the registers that feed and read it at SS
+and within 6.5 ps at FF, with at most 29.4 ps of slew at TT. The models carry ``core_clk``'s
+insertion delay, rising edge at each table's first point, as 160.26 to 190.86 ps at SS and 98.43
+to 120.22 ps at FF, against release 1.4's 182.14 to 224.59 ps and 114.54 to 138.91 ps.
+
+Timing models. ``make 2to1-handoff`` wrote the derivative's models one corner to a session and
+checked them against flat timing of its netlist and SPEF in both modes at SS, TT and FF: every
+judged difference is within 0.49 ps (``out_data`` at SS, the model pessimistic), and the most
+optimistic is +0.43 ps (``scan_in[0]`` in shift mode at FF with 50 ps transitions), under the 5 ps
+bound, with the resets' setup left unjudged as for release 1.4.
+
+Changes after tape-out. The block carries no spare cells, because cells that drive nothing would
+break the requirement that every cell serves the function. A fix after tape-out therefore changes
+base layers as well as metal, for the derivative as for the other releases.

@@ -60,6 +60,10 @@ R48    c248a5b   sign-off, variant           +22.6 ps          0     +11.0 ps  1
 R49    e536c35   sign-off, --record          +22.6 ps          0     +11.0 ps  14        0    57,905  8,516   r16_release_1_4.rst
 R50    ad753bc   sign-off, --release         +22.6 ps          0     +11.0 ps  14        0    57,905  8,516   r16_release_1_4.rst
 R51    ad753bc   sign-off, clean checkout    +22.6 ps          0     +11.0 ps  14        0    57,905  8,516   r16_release_1_4.rst
+R52    ad753bc   derivative, placement       -10.6 ps          -21   +40.3 ps  —         —    58,610  8,359   r17_release_1_5.rst
+R53    ad753bc   derivative, clock trees     +17.2 ps (flow)   0     +10.0 ps  —         —    —       —       r17_release_1_5.rst
+R54    ad753bc   derivative, final           +16.6 ps (flow)   0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
+R55    ad753bc   sign-off, --record          +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
 =====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -134,6 +138,13 @@ SIGNOFF PASS. R50 ran the release bars on it, which is the variant's layout of r
 ``make lp-handoff`` passing. R51 ran ``make signoff`` on a fresh clone of ad753bc with an empty
 build folder: it rebuilt release 1.1's final DEF, the ECO's, the grade's and the variant's byte for
 byte, and all four configurations gave SIGNOFF PASS with every own check passing.
+
+R52 to R55 built the 2:1 derivative, ``adccal_2to1``, from release 1.4's netlist, whose RTL is
+release 1.4's (ad753bc). R52 was the first floorplan and placement, R53 the clock-tree tries for
+the raw snapshot's clock pin (its row gives the last try's flow figures), and R54 the committed
+flow with the memory clock cells sized in the ECO round. Its overflow column counts the gcell
+edges left over capacity after global routing. R55 signed R54's layout off with ``--record``:
+SIGNOFF PASS, and every own check passed on the same layout.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.

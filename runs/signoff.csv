@@ -31,6 +31,22 @@ adccal_1g1,setup_slack_ns,0.016002
 adccal_1g1,synth_cells,53241
 adccal_1g1,timed_endpoints,34218
 adccal_1g1,wire_length_um,289476
+adccal_2to1,bench_cycles,30267
+adccal_2to1,bench_latency_cycles,14
+adccal_2to1,bench_samples_per_cycle,4
+adccal_2to1,cell_area_um2,8526.89
+adccal_2to1,core_area_um2,18895.1
+adccal_2to1,die_area_um2,19530.8
+adccal_2to1,excepted_endpoints,326
+adccal_2to1,exceptions,17
+adccal_2to1,hold_slack_ns,0.010193
+adccal_2to1,max_delays_ns,7
+adccal_2to1,period_ns,1
+adccal_2to1,power_mw,29.9977
+adccal_2to1,setup_slack_ns,0.023641
+adccal_2to1,synth_cells,53836
+adccal_2to1,timed_endpoints,33908
+adccal_2to1,wire_length_um,274284
 adccal_eco,bench_cycles,30267
 adccal_eco,bench_latency_cycles,14
 adccal_eco,bench_samples_per_cycle,4
