@@ -565,15 +565,6 @@ layouts:
 
 base-layout: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/final.png
 
-grade-layout: $(GRADE_BUILD)/synth.v
-	$(GRADE_MAKE) gds final-image
-
-lp-layout: $(LP_BUILD)/synth.v
-	$(LP_MAKE) gds final-image
-
-2to1-layout: $(DERIV_BUILD)/synth.v
-	$(DERIV_MAKE) gds final-image
-
 signoff:
 	@mkdir -p $(BUILD_DIR)
 	$(MAKE) --no-print-directory layouts; echo "layouts $$?" > $(SIGNOFF_STATUS)
@@ -602,6 +593,16 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include 2to1/2to1.mk
+
+# Each level's layout in one sub-make, after the includes that name their folders
+grade-layout: $(GRADE_BUILD)/synth.v
+	$(GRADE_MAKE) gds final-image
+
+lp-layout: $(LP_BUILD)/synth.v
+	$(LP_MAKE) gds final-image
+
+2to1-layout: $(DERIV_BUILD)/synth.v
+	$(DERIV_MAKE) gds final-image
 
 # Cells, flip-flops and area per unit of the synthesized netlist, and the RTL's largest operators
 unit-table: $(BUILD_DIR)/synth.v
