@@ -545,8 +545,8 @@ check-timing-models-fails:
 # release 1.2's ECO on it, the 1.1 GHz grade, the low-power variant and the 2:1 derivative.
 # The layouts are built three at a time at their own thread counts, so that each repeats
 # exactly. The five levels are then judged three at a time at five threads each, which fill the
-# machine's 15 cores; a sign-off run takes up to about 13 GB, so five at once would not fit in
-# memory. All run before the verdict.
+# machine's 15 cores, and a sign-off run's largest process holds about 7 GB. All run before the
+# verdict.
 # SIGNOFF_ARGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 SIGNOFF_LEVELS := base-signoff eco-signoff grade-signoff lp-signoff 2to1-signoff

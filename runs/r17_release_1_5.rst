@@ -33,8 +33,10 @@ strip's order, each region taller, with no region over 61.4% density (lane 1). T
 gave +16.9 ps setup and +10.0 ps hold, with the update loops at +64.4 ps, but the raw snapshot's
 clock pin 22.4 ps after its 85 registers' mean at SS (bound 10 ps).
 
-Global routing stopped on its first run: with no gcell edge left over capacity, the router wrote no
-congestion report after the incremental route, and the stage read a missing file. The stage now
+Global routing's first routes overflowed 2,890 tracks on 1,045 gcell edges, and five more
+iterations left none; the tightest area, at (83.2, 31.9) µm below the corrected snapshot, reached
+81% of what detailed routing can fill. Global routing stopped on its first run: with no gcell
+edge left over capacity, the router wrote no congestion report after the incremental route, and the stage read a missing file. The stage now
 lays an empty report first (commit 0e4bcd9). Releases 1.1 to 1.4 rebuilt through the changed stage
 with the same final DEFs (3541d74b…, 142eaba1…, 78a8ce30…, 537924fb…).
 
@@ -86,7 +88,9 @@ memory                before (gate, buffer)         after (gate, buffer)
 ``u_wave.u_bank1``    +4.8 ps (ICGx1 R, BUFx8)      +0.6 ps (ICGx2 R, BUFx6f)
 ====================  ============================  ============================
 
-The round touched 778 nets and left no router marker. The final layout's flow figures: setup
+The round touched 778 nets and left no router marker. The final layout's global route had
+left no gcell edge over capacity, its tightest area at (80.9, 43.3) µm, below the gap between
+the banks and the corrected snapshot, at 86% of what detailed routing can fill. The final layout's flow figures: setup
 +16.6 ps at SS (``u_timing.u_highpass.sample_line[10][1]`` to ``gen_stage[5].partial[28]``),
 update loops +58.8 ps, hold +10.2 ps at FF and +10.2 ps in shift mode, 58,167 cells in 8,526.9 µm²,
 1,511 hold buffers against release 1.4's 1,254. By class at SS: memory reads +208.6 ps, bank reads +600.3 ps (into the wave
@@ -159,3 +163,11 @@ derivative's netlist equal to release 1.4's (SHA-256 7d0d7d46…).
 ``make 2to1-handoff`` wrote the views one corner to a session and checked the models against flat
 timing in both modes at SS, TT and FF: every judged difference within 0.49 ps (``out_data``, the
 model pessimistic), the most optimistic +0.43 ps (``scan_in[0]``, shift, FF, 50 ps edges).
+
+R56: release bars
+-----------------
+
+``signoff run signoff/adccal_2to1.toml --release -j 5`` on R55's layout, with the record in
+``runs/signoff.csv``, gave SIGNOFF PASS, 29 passed, the record check passing 18 of 18 items, in 44
+minutes beside other runs. Its largest process held 6.8 GB, so ``make signoff``'s three levels at
+a time, five threads each, fit the machine's 15 cores and 47 GB.
