@@ -19,10 +19,16 @@ DERIV_MAKE = $(MAKE) --no-print-directory VARIANT=$(DERIV_LEVEL) -o $(DERIV_BUIL
 
 ifeq ($(VARIANT),)
 
-# Release 1.4's netlist, compared on every call and copied only when its content differs, so
-# that the stages behind it see the same input
+# Release 1.4's netlist, with its synthesis log, cell counts and stages for the log check and the
+# proof, compared on every call and copied only where their content differs, so that the stages
+# behind it see the same input
 $(DERIV_BUILD)/synth.v: $(LP_BUILD)/synth.v FORCE
 	@mkdir -p $(DERIV_BUILD)
+	@for file in synth.log synth_cells.txt; do \
+	    cmp -s $(LP_BUILD)/$$file $(DERIV_BUILD)/$$file || cp $(LP_BUILD)/$$file $(DERIV_BUILD)/$$file; \
+	done
+	@diff -r -q $(LP_BUILD)/synth_stages $(DERIV_BUILD)/synth_stages > /dev/null 2>&1 \
+	    || { rm -rf $(DERIV_BUILD)/synth_stages; cp -r $(LP_BUILD)/synth_stages $(DERIV_BUILD)/synth_stages; }
 	cmp -s $< $@ || cp $< $@
 
 2to1-synth: $(DERIV_BUILD)/synth.v
