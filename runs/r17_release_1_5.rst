@@ -171,3 +171,42 @@ R56: release bars
 ``runs/signoff.csv``, gave SIGNOFF PASS, 29 passed, the record check passing 18 of 18 items, in 44
 minutes beside other runs. Its largest process held 6.8 GB, so ``make signoff``'s three levels at
 a time, five threads each, fit the machine's 15 cores and 47 GB.
+
+R57: ``make signoff`` on a fresh clone
+--------------------------------------
+
+A fresh clone of ef29224 with an empty build folder ran ``make signoff`` in 1 hour 48 minutes: the
+five layouts three at a time in 14 minutes, then the five levels three at a time with five
+threads each. It rebuilt release 1.1's final DEF (SHA-256 3541d74b…), the ECO's (142eaba1…), the
+grade's (78a8ce30…), the variant's (537924fb…) and the derivative's (8c6dfba1…, R55's) byte for
+byte, with the variant's and the derivative's netlists equal (7d0d7d46…). ``adccal`` gave SIGNOFF
+PASS (28 passed), ``adccal_eco`` SIGNOFF PASS (30 passed, frozen and record passing),
+``adccal_1g1`` SIGNOFF PASS (29 passed), ``adccal_lp`` SIGNOFF PASS (29 passed, frozen and record
+passing) and ``adccal_2to1`` SIGNOFF PASS (28 passed, record passing); the lock is not applicable
+outside the checkout and passes in it. Every own check passed on the five layouts, the floorplan
+check on release 1.4's layout with the strip's outline (core aspect 5.005) and on the
+derivative's with its own. The machine's memory in use peaked at 40.6 GB of 47 GB while three
+levels ran. ``make 2to1-handoff`` in the same clone wrote the same views, netlist, SPEF and GDS as
+the working checkout's, byte for byte, from a clean tree, and its timing-model check passed.
+
+The first start of this run, on commit 5ad944f, stopped in its layouts step: the targets that
+build the grade's, the variant's and the derivative's layouts stood in the Makefile ahead of the
+includes that name their folders, so their prerequisites were read as empty (fixed in ef29224).
+
+R58: continuous integration
+---------------------------
+
+``.ci/run`` with an empty HOME on a clean clone of 5c5f317, with the machine otherwise idle, passed
+in 22 minutes 19 seconds (1,339 s). Its function checks ran first, one level after another (the
+base's, the ECO's and the variant's bench, coverage and mutants, and the grade's lock and design
+checks), and then the four flows through global placement side by side with the layout tool at
+four threads each. The derivative's flow ran its lock and design checks, the netlist comparison
+with release 1.4's, the flow checks, the floorplan check and its two faults, the equivalence proof
+against release 1.4's RTL and the early sign-off. Release 1.4's CI took 27 minutes with three
+flows at four and eight threads.
+
+A clean clone of 782854c first stopped in the derivative's flow after 29 minutes 30 seconds: its
+log check found no synthesis log beside release 1.4's netlist, which the derivative copied alone.
+The derivative now takes the log, the cell counts and the synthesis stages with the netlist
+(5c5f317), which changes no layout. The release commit ef29224 has the same gap, so its own ``make
+ci`` stops there; its ``make signoff`` (R57) does not read the log.

@@ -65,6 +65,7 @@ R53    ad753bc   derivative, clock trees     +17.2 ps (flow)   0     +10.0 ps  â
 R54    ad753bc   derivative, final           +16.6 ps (flow)   0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
 R55    ad753bc   sign-off, --record          +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
 R56    ad753bc   sign-off, --release         +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
+R57    ad753bc   sign-off, clean checkout    +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
 =====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -146,7 +147,10 @@ the raw snapshot's clock pin (its row gives the last try's flow figures), and R5
 flow with the memory clock cells sized in the ECO round. Its overflow column counts the gcell
 edges left over capacity after global routing. R55 signed R54's layout off with ``--record``:
 SIGNOFF PASS, and every own check passed on the same layout. R56 ran the release bars on it:
-SIGNOFF PASS with the record check passing.
+SIGNOFF PASS with the record check passing. R57 ran ``make signoff`` on a fresh clone of the
+release commit ef29224 with an empty build folder: it rebuilt release 1.1's final DEF, the ECO's,
+the grade's, the variant's and the derivative's byte for byte, and all five configurations gave
+SIGNOFF PASS with every own check passing.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
