@@ -6,9 +6,9 @@ the down-converter, with its own clock trees, power grid and scan chains. These 
 the chip's top-level owner, what the block expects around it and what its views carry. The ports
 and registers are in the ADCCAL interface, and the behaviour in the ADCCAL specification.
 
-Every figure below but those of the last section, on the 1.1 GHz grade, comes from release 1.2,
-whose layout is release 1.1's (run R24) with the
-functional ECO of run R30 on it (see Runs). The sign-off figures are R30's, the view figures come
+Every figure below but those of the last three sections, on the 1.1 GHz grade, the low-power
+variant and the 2:1 derivative, comes from release 1.2, whose layout is release 1.1's (run R24)
+with the functional ECO of run R30 on it (see Runs). The sign-off figures are R30's, the view figures come
 from ``make eco-handoff`` on that layout, and the sample-pin, port-register and scan figures come
 from the project's own checks on the same layout (``make eco-own-checks``). The ECO changed 306
 cells near the register port and left the outline, the pins and the grid as they were, so every
