@@ -66,6 +66,7 @@ R54    ad753bc   derivative, final           +16.6 ps (flow)   0     +10.2 ps  0
 R55    ad753bc   sign-off, --record          +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
 R56    ad753bc   sign-off, --release         +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
 R57    ad753bc   sign-off, clean checkout    +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
+R59    ad753bc   sign-off, clean checkout    +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r18_release_1_5_1.rst
 =====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -151,6 +152,13 @@ SIGNOFF PASS with the record check passing. R57 ran ``make signoff`` on a fresh 
 release commit ef29224 with an empty build folder: it rebuilt release 1.1's final DEF, the ECO's,
 the grade's, the variant's and the derivative's byte for byte, and all five configurations gave
 SIGNOFF PASS with every own check passing.
+
+R59 and R60 ran on release 1.5.1 (commit 623e0bb), which changes no layout. R59 ran ``make
+signoff`` on a fresh clone with an empty build folder: it rebuilt the five final DEFs of R57 byte
+for byte, all five configurations gave SIGNOFF PASS with every own check passing, and the five
+hand-off targets passed their timing-model checks. Its row gives the derivative's figures, and its
+record gives every level's. R60 ran ``.ci/run`` with an empty HOME on a clean clone and passed in
+25 minutes 49 seconds. R58 and R60, the CI runs, build no layout to the end and have no row.
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
