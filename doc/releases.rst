@@ -1,16 +1,13 @@
 Release notes
 =============
 
-ADCCAL is released by commit. Every release keeps the levels of the one before it and rebuilds
-their layouts byte for byte, so the newest release holds five signed-off levels. This page gives
-each release's change, its runs, its commit, how you build it and what it leaves open. The
-figures of every level are gathered in one table under Figures by level, and every make target is
-listed under Commands.
+ADCCAL is released by commit. From release 1.2 on, each release keeps the levels of the one
+before it and rebuilds their layouts byte for byte, so release 1.5.1 holds five signed-off levels.
 
 =======  ===========  ================================================================  ==========
 release  commit       what it is                                                        runs
 =======  ===========  ================================================================  ==========
-1.5.1    this commit  release 1.5's five levels with short documents and the CI fix     in runs/
+1.5.1    623e0bb      release 1.5's five levels with short documents and the CI fix     R59, R60
 1.5      ef29224      the 2:1 derivative ``adccal_2to1`` in a 197.64 × 98.82 µm die     R52 to R58
 1.4      ad753bc      the low-power variant ``adccal_lp`` beside release 1.2            R44 to R51
 1.3      dbd695d      the 1.1 GHz grade ``adccal_1g1`` beside release 1.2               R33 to R43
@@ -29,7 +26,7 @@ GDS and the timing-model check) comes from its own target.
 
 .. code-block:: text
 
-   make signoff && make 2to1-handoff                           # release 1.5.1 at this commit, also for release 1.5's levels
+   git checkout 623e0bb && make signoff && make 2to1-handoff   # release 1.5.1, also for release 1.5's levels
    git checkout ef29224 && make signoff && make 2to1-handoff   # release 1.5 (its make ci stops, see below)
    git checkout ad753bc && make signoff && make lp-handoff     # release 1.4, the variant
    git checkout dbd695d && make signoff && make grade-handoff  # release 1.3, the grade
@@ -59,9 +56,21 @@ README                 short, with one picture, the status, one targets table, t
 release notes          this page, with every release's figures, pictures and open items
 =====================  =========================================================================
 
-Its runs, a fresh clone's ``make signoff`` and ``.ci/run`` on a clean clone, are recorded in
-``runs/`` after this commit. The level figures are those of the runs that recorded each level,
-because the layouts are the same files (Figures by level).
+Its commit is 623e0bb, and its runs are recorded in ``runs/r18_release_1_5_1.rst``.
+
+=====  ====================================================================================
+run    what it did
+=====  ====================================================================================
+R59    ``make signoff`` on a fresh clone of 623e0bb with an empty build folder, 1 hour 38
+       minutes: all five final DEFs byte for byte R57's (3541d74b…, 142eaba1…, 78a8ce30…,
+       537924fb…, 8c6dfba1…), SIGNOFF PASS at every level (28, 30, 29, 29 and 28 passed),
+       every own check passing, and the five hand-off targets passing their timing-model
+       checks, the derivative's set equal to the working checkout's file by file
+R60    ``.ci/run`` with an empty HOME on a clean clone of 623e0bb: PASS in 25 minutes 49 s
+=====  ====================================================================================
+
+The README's targets table gives R59's figures for the five levels. They equal those of the runs
+that recorded each level wherever both measured the same way (Figures by level).
 
 Open items
 ~~~~~~~~~~
@@ -655,6 +664,16 @@ derivative's pins at y 40.9 to 48.3 µm in a fence of 38.9 to 60.2 µm (integrat
 that 7 and 9 taps miss the image limit (design review, DR-17). The derivative's worst setup path
 into ``gen_stage[5].partial[23]`` is the sign-off report's. Its record names the flow's worst path,
 into ``partial[28]`` at +16.6 ps.
+
+R59's record now holds these figures of the levels that it rebuilt, measured on the same layouts:
+release 1.1's and the ECO's shift-mode hold, clock-pin slew, FF skew, SLVT share, sample pins and
+register-port registers, and release 1.1's ``in_valid`` (+138.9 ps); the grade's shift-mode hold,
+``reg_clk`` skew, register-port registers and the corner SS of its +1.41 ps model difference; the
+variant's ``reg_clk`` skew, sample pins and register-port registers; the derivative's clock-pin
+slew, ``reg_clk`` skew, coverage, its model difference at ``out_data[13]`` in functional mode at
+SS, and its worst setup path into ``partial[23]``. R59 counted ``in_valid`` from the sign-off's
+timing tables, which gives the derivative +220.6 ps against the flow's +216.5 ps of this table, so
+that figure stays without a run record of its own measure.
 
 Commands
 --------
