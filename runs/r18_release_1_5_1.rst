@@ -16,6 +16,9 @@ equivalence proofs and the early sign-off. The derivative's netlist check found 
 netlist (7d0d7d46…), and the log check that stopped ef29224 passed. R58 took 22 minutes 19 seconds
 on 5c5f317 and the clean clone of daff534 20 minutes 57 seconds. The extra three to five minutes
 were not traced to a step.
+A clean clone of 0724d3a, which adds only this record and the documents that name 623e0bb,
+passed ``.ci/run`` again in 20 minutes 27 seconds. The two commits run the same steps, and the
+difference of five minutes was not traced.
 
 R59: ``make signoff`` on a fresh clone
 --------------------------------------
