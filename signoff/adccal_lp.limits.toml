@@ -1,7 +1,7 @@
 # ADCCAL low-power variant limits, from the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
