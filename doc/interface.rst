@@ -20,7 +20,8 @@ in_data                   in    48     south  lane k in bits 12k+11 to 12k, 12-b
 out_valid                 out   1      north  0.45 ns output delay to core_clk
 out_data                  out   64     north  lane k in bits 16k+15 to 16k, Q12.4
 core_rst_n                in    1      west   active low, asynchronous, synchronised inside
-reg_clk                   in    1      west   10 ns, asynchronous to core_clk
+reg_clk                   in    1      west   10 ns or slower, asynchronous to core_clk, and
+                                              may stop low while the port is idle
 reg_rst_n                 in    1      west   active low, asynchronous, synchronised inside
 reg_req                   in    1      west   5 ns input delay to reg_clk
 reg_we                    in    1      west   5 ns input delay to reg_clk; 1 for a write
@@ -61,8 +62,13 @@ The port is a four-phase handshake on ``reg_clk``:
 
 The registers live in the core domain. The request crosses by a two-flop synchroniser, and the held
 address and data are taken when the synchronised request rises. The acknowledge returns the same
-way, and the read data is captured on the port's side. An access takes about four ``reg_clk``
-cycles from ``reg_req`` to ``reg_ack`` and as many again to complete the handshake.
+way, and the read data is captured on the port's side. Outside resets, ``reg_ack`` rises at the
+third ``reg_clk`` edge after the one that samples ``reg_req`` high, and falls within two edges after
+the one that samples it low.
+
+Counting ``core_clk`` edges from the first that samples the port's raised request, a write takes
+effect at the fourth. That edge is the request from which the specification's Estimator, Apply and
+Busy sections count. A read returns the value that its register holds after the seventh.
 
 
 Register map
@@ -109,8 +115,9 @@ effect without a round: it resynthesizes the waveform from the weights and commi
 ``ONCE`` written after C1 to C3, OFFSET, GAIN or WEIGHT were written while the estimator was stopped
 runs an apply first, as if ``APPLY`` had been written with it. A write of 1 to ``ONCE`` or
 ``APPLY`` while ``BUSY`` is set is ignored and sets ``WRITE_DROPPED``, and the same write's ``RUN``
-and enable bits are still taken. ``ONCE`` has no effect while ``RUN`` is set. ``TIMING_EN``, ``OFFSET_EN`` and ``GAIN_EN`` enable the
-updates of those loops, and the bins are enabled in ``BIN_EN``.
+and enable bits are still taken. ``ONCE`` has no effect while ``RUN`` is set, including a write
+that sets both. ``TIMING_EN``, ``OFFSET_EN`` and ``GAIN_EN`` enable the updates of those loops, and
+the bins are enabled in ``BIN_EN``.
 
 STATUS
 ~~~~~~
@@ -157,6 +164,12 @@ a core reset after ``reg_ack`` rose, with   The access is complete and is not pe
 a core reset before ``reg_ack`` rose        Performed after the reset against the cleared
                                             registers, even if the core side had performed it
                                             just before. A write then leaves its value once.
+                                            If the core reset's pin falls less than two
+                                            ``reg_clk`` cycles plus three core cycles before
+                                            ``reg_ack`` rises, the core side may instead have
+                                            performed the access before the reset. ``reg_ack``
+                                            then rises, a read returns the value from before
+                                            the reset, and the reset clears a write's effect.
 a request during a register-port reset      Not taken. ``reg_ack`` stays low until the port is
                                             out of reset and the core side is idle.
 a request cut by a register-port reset      Either performed once or not at all; the order is
@@ -197,6 +210,7 @@ later. If you write ``RUN`` or ``ONCE`` instead, the same apply runs before the 
 
 Note that a spur weight holds the spur's phase against the word count, which restarts at every core
 reset. Weights saved before a reset cancel the spur after it only if the reset ends at the same
-phase of the spur's period. Otherwise rotate each bin's cosine and sine weights by 2πkD/128, where k
-is the bin's index and D is the shift of the word count in words, or let the estimator adapt them
+phase of the spur's period. Otherwise rotate each bin's cosine and sine weights (c, s) to
+(c·cos a + s·sin a, s·cos a - c·sin a) with a = 2πkD/128, where k is the bin's index and D is the
+number of words from the old count's word 0 to the new one's, or let the estimator adapt them
 again.

@@ -231,20 +231,21 @@ words of the same 256 words. The differentiator reaches two words beyond each en
 needs ``in_valid`` high on words B-2 to B+257. If it is low on any of them, the attempt fails and
 the capture starts again at the first boundary after the invalid word at which the two words before
 that boundary were valid, and the round's later phases move by the same whole number of periods.
-``RESTARTS`` counts the failed attempts, including a first attempt that fails on word B-2 or B-1.
+``RESTARTS`` counts the failed attempts, each one cycle after its invalid word enters stage 1, or
+at B for a first attempt that fails on word B-2 or B-1.
 Boundaries passed while waiting for two valid words add nothing.
 
 The bins, bin enables, loop enables and step shifts are latched at the start of each capture
 attempt (the edge at which word B enters stage 1), together with ``BIN_FLAGS``, and held for the
-round. A register write during a round therefore takes effect at the next capture, and a round
-never mixes two settings.
+round. An attempt that fails on word B-2 or B-1 latches nothing. A register write during a round
+therefore takes effect at the next capture, and a round never mixes two settings.
 
 A bin's weights belong to the index at which they were adapted or written. When a capture attempt
 or an apply latches an index that differs from that one, the bin's cosine and sine weights are
 cleared in the next cycle, so the bin adapts from zero at its new index and never plays the old
-weights at the new frequency. A weight written while the estimator is stopped belongs to the
-bin's index at the time of the write, so you should write ``BINp`` before its weights when you
-restore a calibration.
+weights at the new frequency. A weight written while the estimator is stopped makes both of the
+bin's weights belong to the bin's index at the time of the write, so you should write ``BINp``
+before its weights when you restore a calibration.
 
 Timing pass
 ~~~~~~~~~~~
@@ -360,8 +361,9 @@ The snapshot spans exactly two periods of the waveform, so the bins are orthogon
 bin is disabled if its enable bit is clear, if its index is 0 or 128, or if a lower-numbered
 enabled bin holds the same index. At 0 and 128 the four offset loops already cancel every component
 (fs/4 gives the per-channel patterns (1, 0, -1, 0) and (0, 1, 0, -1)), and a second loop on the
-same frequency doubles the loop gain and oscillates. A disabled bin keeps its weights and
-contributes nothing to the waveform, and its pass still takes its cycles. ``STATUS.BIN_FLAGS``
+same frequency doubles the loop gain and oscillates. A disabled bin keeps its weights unless a
+capture or an apply latches a new index for it (see Capture). It contributes nothing to the
+waveform, and its pass still takes its cycles. ``STATUS.BIN_FLAGS``
 shows each bin that was enabled but disabled by this rule.
 
 Pass 0 also sums, for each channel k over its 256 samples, ``S_k = Σ z`` and ``A_k = Σ |z|``,
@@ -415,7 +417,8 @@ Apply
 coefficients, weights or levels while the estimator is stopped. Resynthesis starts at the first
 boundary B at least two cycles after the request, with the bins and bin enables latched at B, and
 the commit follows at B + 4,224. If ``APPLY`` and ``RUN`` or ``ONCE`` are written together, the
-apply runs first and the rounds, or the one round, start after its commit.
+apply runs first and the rounds, or the one round, start at the first boundary after its commit
+word has left the pipeline, B + 4,352.
 
 A write to C1 to C3, OFFSET, GAIN or WEIGHT while the estimator is stopped is remembered until the
 next apply. If ``RUN`` or ``ONCE`` is then written without ``APPLY``, the apply runs first all the
@@ -429,8 +432,9 @@ Busy
 ``STATUS.BUSY`` is set from the cycle after a request until the commit word has left stage 14 (it
 falls at B + 13,838 after a round), and stays set between rounds while ``RUN`` is set, and from an apply into the rounds that follow
 it. Clearing
-``RUN`` cancels a round that ``RUN`` started until its capture completes at B + 257; after that the
-round runs to its commit. A ``ONCE`` round and an apply always run to their commit. ``ROUNDS``,
+``RUN`` cancels a round that ``RUN`` started until its capture completes at B + 257, and ``BUSY``
+then falls one cycle after the write takes effect. A round past its capture runs to its commit. A
+``ONCE`` round and an apply always run to their commit. ``ROUNDS``,
 ``BANK_VALID`` and R0 to R3 change within ten cycles after the commit word enters stage 1.
 
 
@@ -442,9 +446,9 @@ flip-flops and used synchronously, because no ASAP7 scan flip-flop has an asynch
 clock must therefore run during its reset, for at least three cycles. In test mode the pin drives
 the reset directly.
 
-Both the assertion and the release of a reset pass the two synchroniser flip-flops, so the
-registers are cleared from the second edge after the pin is first sampled low, and the outputs are
-zero from the third.
+Both the assertion and the release of a reset pass the two synchroniser flip-flops. Number the
+core edges from C1, the first that samples ``core_rst_n`` low. The registers that the reset clears,
+the outputs among them, are cleared at C3.
 
 At power-up both reset pins must be asserted from the start, and each clock must run for at
 least three of its cycles during its own reset. From release 1.2 the two resets may then be
@@ -466,7 +470,11 @@ therefore complete, and a core reset after it clears its effect like that of any
 however long ``reg_req`` stays high. A request whose ``reg_ack`` has not yet risen when a core reset
 meets it is held and performed once the reset has ended, against the cleared registers. The core
 side may already have performed it before the reset, but the reset clears that first effect, and
-performing a write twice leaves the same state as performing it once.
+performing a write twice leaves the same state as performing it once. The port completes an access
+on an acknowledge that its synchroniser sampled two ``reg_clk`` edges earlier. If the core reset's
+pin falls less than two ``reg_clk`` cycles plus three core cycles before ``reg_ack`` rises, the
+core side may therefore have performed the access before the reset instead. ``reg_ack`` then rises,
+a read returns the value from before the reset, and the reset clears a write's effect.
 
 A register-port reset alone clears only the port's side: ``reg_ack`` falls, driven from its
 register alone so that no path runs from the reset pin to an output in test mode, and any request
