@@ -62,16 +62,17 @@ set port_outputs [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_outside -max 5000 $port_outputs
 set_output_delay {*}$reg_outside -min 0 $port_outputs
 
-# The request crosses into core_clk through a two-flop synchroniser, and the held
-# command is read once the synchronised request rises. Bound every path from reg_clk
+# The request and the reg_clk edge marker cross into core_clk through two-flop
+# synchronisers, and the held command is read once the synchronised request rises. Bound every path from reg_clk
 # to one core period, so that the command settles before the synchroniser releases
 # it, and drop hold because the clocks have no fixed phase.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 
 # The acknowledge and the read data cross back into reg_clk the same way. The read
-# data is held until the acknowledge has been synchronised, so one core period leaves
-# ample margin.
+# data changes only as the acknowledge rises, and after a core reset that clears a raised
+# acknowledge not before three reg_clk edges have passed, so it is steady at every edge
+# where the port can capture it, and one core period leaves ample margin.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 

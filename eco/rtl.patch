@@ -18,25 +18,24 @@
    input  wire        reg_req,
    input  wire        reg_we,
    input  wire [9:0]  reg_addr,
-@@ -29,9 +30,12 @@
+@@ -29,6 +30,7 @@
    reg        request;
    reg        port_acknowledge;
    reg  [1:0] settle;
 +  reg        access_blocked;
  
+   reg        edge_toggle;
+   reg        edge_last;
+@@ -37,6 +39,7 @@
    wire       acknowledge_synced;
    wire       ready;
-+  wire       request_seen;
+   wire       request_seen;
 +  wire       port_reset_seen_n;
- 
-   // Pass the request into the core domain
-   adccal_sync #(
-@@ -40,9 +44,29 @@
-     .clk      (core_clk),
-     .rst_n    (core_rst_n),
-     .data_in  (request),
--    .data_out (request_synced)
-+    .data_out (request_seen)
+   wire       edge_seen;
+   wire       reg_edge;
+   wire [2:0] capture_window_next;
+@@ -51,6 +54,24 @@
+     .data_out (request_seen)
    );
  
 +  // Pass the port's reset pin into the core domain beside the request. It has no reset of its
@@ -57,8 +56,15 @@
 +    access_blocked <= ~port_reset_seen_n | (access_blocked & request_seen);
 +  end
 +
-+  assign request_synced = request_seen & ~access_blocked;
-+
+   // Mark each reg_clk edge for the core side
+   always @(posedge reg_clk) begin
+     edge_toggle <= reg_rst_n & ~edge_toggle;
+@@ -82,7 +103,7 @@
+     capture_window <= (~core_rst_n & acknowledge) ? 3'b111 : capture_window_next;
+   end
+ 
+-  assign request_synced = request_seen & ~|capture_window_next;
++  assign request_synced = request_seen & ~access_blocked & ~|capture_window_next;
+ 
    // Pass the acknowledge back
    adccal_sync #(
-     .WIDTH (1)

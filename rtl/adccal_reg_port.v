@@ -30,8 +30,16 @@ module adccal_reg_port (
   reg        port_acknowledge;
   reg  [1:0] settle;
 
+  reg        edge_toggle;
+  reg        edge_last;
+  reg  [2:0] capture_window;
+
   wire       acknowledge_synced;
   wire       ready;
+  wire       request_seen;
+  wire       edge_seen;
+  wire       reg_edge;
+  wire [2:0] capture_window_next;
 
   // Pass the request into the core domain
   adccal_sync #(
@@ -40,8 +48,41 @@ module adccal_reg_port (
     .clk      (core_clk),
     .rst_n    (core_rst_n),
     .data_in  (request),
-    .data_out (request_synced)
+    .data_out (request_seen)
   );
+
+  // Mark each reg_clk edge for the core side
+  always @(posedge reg_clk) begin
+    edge_toggle <= reg_rst_n & ~edge_toggle;
+  end
+
+  // Count reg_clk edges on the core side. These registers have no reset, so that the count goes
+  // on through a core reset.
+  adccal_sync #(
+    .WIDTH (1)
+  ) u_edge_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .data_in  (edge_toggle),
+    .data_out (edge_seen)
+  );
+
+  always @(posedge core_clk) begin
+    edge_last <= edge_seen;
+  end
+
+  assign reg_edge = edge_seen ^ edge_last;
+
+  // Hold the request back for three reg_clk edges after a core reset clears a raised acknowledge.
+  // Until then the port can still complete on the acknowledge that its synchroniser caught, and the
+  // read data must not change under it.
+  assign capture_window_next = reg_edge ? {capture_window[1:0], 1'b0} : capture_window;
+
+  always @(posedge core_clk) begin
+    capture_window <= (~core_rst_n & acknowledge) ? 3'b111 : capture_window_next;
+  end
+
+  assign request_synced = request_seen & ~|capture_window_next;
 
   // Pass the acknowledge back
   adccal_sync #(

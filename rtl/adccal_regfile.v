@@ -65,6 +65,7 @@ module adccal_regfile #(
   reg  [31:0] command_data;
   reg         write_dropped;
   reg         read_busy;
+  reg         table_granted;
   reg  [31:0] register_value;
   integer     entry;
 
@@ -245,6 +246,13 @@ module adccal_regfile #(
     end
   end
 
+  // Keep the table read's grant for the read multiplexer, since BUSY can fall before STATE_READ
+  always @(posedge clk) begin
+    if (issue) begin
+      table_granted <= ~busy;
+    end
+  end
+
   // Select the read value
   assign coefficient_index = command_address[1:0];
   assign lane              = command_address[1:0];
@@ -294,16 +302,15 @@ module adccal_regfile #(
     if (select_weight) begin
       register_value = {{8{weight_value[23]}}, weight_value};
     end
-    if (select_table & ~busy) begin
+    if (select_table & table_granted) begin
       register_value = table_read_data;
     end
   end
 
-  // Hold the read data with the acknowledge
+  // Hold the read data with the acknowledge. It has no reset, because the port can still take it
+  // on an acknowledge that its synchroniser caught before a core reset.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-    end else if (state == STATE_READ) begin
+    if (rst_n & (state == STATE_READ)) begin
       read_data <= command_write ? 32'd0 : register_value;
     end
   end

@@ -173,7 +173,7 @@ module adccal_sequencer (
             state      <= STATE_WAIT;
             apply_mode <= 1'b1;
             once_round <= 1'b0;
-            once_after <= once_request;
+            once_after <= once_request & ~run;
             busy       <= 1'b1;
           end else if (run | once_request) begin
             state      <= STATE_WAIT;

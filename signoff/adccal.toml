@@ -54,6 +54,11 @@ from = ["u_regs.acknowledge"]
 reason = "register acknowledge back into the port domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_port.edge_toggle"]
+reason = "reg_clk edge marker into the core domain, for the wait after a core reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_port.held_write", "u_port.held_address", "u_port.held_data"]
 reason = "held command, taken when the synchronised request rises"
@@ -61,7 +66,7 @@ reason = "held command, taken when the synchronised request rises"
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.read_data"]
-reason = "read data, held while the acknowledge is high and captured when the synchronised acknowledge rises"
+reason = "read data, loaded as the acknowledge rises and then held until three reg_clk edges after it falls, so that it is steady at every edge where the port can capture it on its synchronised acknowledge"
 
 [[mutants.keep]]
 module = "adccal_clock_gate"

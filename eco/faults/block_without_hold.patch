@@ -3,7 +3,7 @@ is released, without waiting for the synchronised request to fall
 
 --- a/eco/rtl.patch
 +++ b/eco/rtl.patch
-@@ -54,7 +54,7 @@
+@@ -53,7 +53,7 @@
  +  // request synchroniser can still show a request that the port reset has already cut, and
  +  // the held command is cleared one reg_clk edge after the request falls.
  +  always @(posedge core_clk) begin
@@ -11,4 +11,4 @@ is released, without waiting for the synchronised request to fall
 ++    access_blocked <= ~port_reset_seen_n;
  +  end
  +
- +  assign request_synced = request_seen & ~access_blocked;
+    // Mark each reg_clk edge for the core side

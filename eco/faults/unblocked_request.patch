@@ -3,12 +3,12 @@ from a port reset
 
 --- a/eco/rtl.patch
 +++ b/eco/rtl.patch
-@@ -57,7 +57,7 @@
- +    access_blocked <= ~port_reset_seen_n | (access_blocked & request_seen);
- +  end
- +
--+  assign request_synced = request_seen & ~access_blocked;
-++  assign request_synced = request_seen;
- +
+@@ -64,7 +64,7 @@
+    end
+  
+ -  assign request_synced = request_seen & ~|capture_window_next;
+-+  assign request_synced = request_seen & ~access_blocked & ~|capture_window_next;
+++  assign request_synced = request_seen & ~|capture_window_next;
+  
     // Pass the acknowledge back
     adccal_sync #(
