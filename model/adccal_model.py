@@ -82,6 +82,10 @@ SETTLE = 16
 # Cycles after its start cycle over which a read must be stable
 READ_WINDOW = 200
 
+# Core cycles per reg_clk cycle in the testbench. reg_clk rises 0.3 core periods after every tenth
+# core edge from edge 0, and the testbench raises reg_req just after such an edge.
+REG_CLK_CYCLES = 10
+
 # Width of the differentiator output in the lanes
 D_BITS = 18
 
@@ -328,6 +332,32 @@ class Datapath:
 
 # Cycle model
 
+def edge_cycle(edge):
+    """Model cycle that holds the effect of a core edge, numbered as the stimulus lines. Word t of
+    an epoch enters stage 1 at the edge before cycle t, so an access that samples the registers at
+    an edge acts in the cycle after it."""
+    return edge + 1
+
+
+class PortTiming:
+    """Core edges of a register access that the testbench starts at its start cycle, outside resets.
+
+    The interface counts from the first core edge that samples the port's request: the access is
+    issued at the fourth (a write takes effect, and a table read is granted or refused on BUSY),
+    and the read data and the acknowledge are loaded at the eighth. The port captures the read data
+    two reg_clk edges after the first one that samples the acknowledge.
+    """
+
+    def __init__(self, start):
+        raised = -(-(start - 1) // REG_CLK_CYCLES) * REG_CLK_CYCLES
+        self.sampled = raised + REG_CLK_CYCLES
+        first = self.sampled + 1
+        self.issue = first + 3
+        self.acknowledge = first + 7
+        self.acknowledge_sampled = -(-self.acknowledge // REG_CLK_CYCLES) * REG_CLK_CYCLES
+        self.capture = self.acknowledge_sampled + 2 * REG_CLK_CYCLES
+
+
 class Operation:
     def __init__(self, start, op, address=0, data=0, mask=0xFFFFFFFF):
         self.start = start
@@ -338,6 +368,7 @@ class Operation:
         self.effective = None
         self.result = None
         self.dropped = False
+        self.exact = False
 
     def line(self):
         value = (self.start << 80) | (self.op << 76) | ((self.address & 0xFFF) << 64)
@@ -555,7 +586,7 @@ class Adccal:
             if self.applies_first(data):
                 # values written while stopped are put in force before the first capture
                 self.values_written = False
-                self.once_after = bool(data & ONCE)
+                self.once_after = bool(data & ONCE and not data & RUN)
                 self.request("apply", t)
             elif data & (RUN | ONCE):
                 self.request("run" if data & RUN else "once", t)
@@ -867,10 +898,11 @@ class Adccal:
         self.epoch_list = self.epochs(rst, valid, lanes)
         self.test_windows = self.test_mode_windows(rst, test or [0] * count, operations)
 
-        # operations by the bench cycle in which they act
+        # operations by the bench cycle in which they act, and the edges at which core resets clear
+        clears = [line + 2 for line in range(1, count) if rst[line] == 0 and rst[line - 1] == 1]
         for operation in operations:
             if operation.op in (WRITE, READ, WRITE_HELD):
-                operation.effective = operation.start + self.write_latency
+                operation.effective = self.acting_cycle(operation, clears)
         acting = {}
         for operation in operations:
             if operation.op not in (WRITE, READ, WRITE_HELD):
@@ -884,11 +916,13 @@ class Adccal:
                     break
             else:
                 raise ModelError(f"operation at {operation.start} acts after the stimulus ends")
+            if operation.exact and cycle != operation.effective:
+                raise ModelError(f"operation at {operation.start} acts in a core reset")
             operation.effective = cycle
             operation.window_first = max(operation.start, epoch.start)
             acting.setdefault(cycle, []).append(operation)
 
-        reads = sorted((o for o in operations if o.op == READ), key=lambda o: o.window_first)
+        reads = sorted((o for o in operations if o.op == READ and not o.exact), key=lambda o: o.window_first)
         for operation in reads:
             operation.samples = []
         next_read = 0
@@ -929,6 +963,24 @@ class Adccal:
                     raise ModelError(f"read of {operation.address:03x} at {operation.start} "
                                      "is not stable for its window")
         return self.expect_lines(rst, count)
+
+    def acting_cycle(self, operation, clears):
+        """Cycle at which an access acts. The write latency stands in for the port's timing, except
+        where the outcome depends on the exact cycle."""
+        timing = PortTiming(operation.start)
+        met = [edge for edge in clears if timing.sampled < edge <= timing.capture]
+        if met and met[0] > timing.acknowledge_sampled:
+            # The port's synchroniser sampled the acknowledge before the core reset cleared it, so the
+            # port completes on that acknowledge and the access is not performed again.
+            operation.exact = True
+            return edge_cycle(timing.acknowledge if operation.op == READ else timing.issue)
+        if met:
+            return max(operation.start + self.write_latency, edge_cycle(met[0]))
+        if operation.op == READ and TABLE_BASE <= operation.address < TABLE_BASE + 256:
+            # granted or refused on BUSY at the edge that issues it
+            operation.exact = True
+            return edge_cycle(timing.issue)
+        return operation.start + self.write_latency
 
     def act(self, operation, t):
         if operation.op in (WRITE, WRITE_HELD):

@@ -168,12 +168,13 @@ class Case:
             self.values_written = False
         return start
 
-    def boundary(self, start):
+    def boundary(self, start, apply=False):
         """Boundary at which a request written at start begins (model latency). A round that
-        follows values written while stopped begins after the apply that puts them in force."""
+        follows values written while stopped begins after the apply that puts them in force, unless
+        apply asks for the boundary of that apply."""
         request = start + 30 - self.c0
         first = -(-(request + 2) // PERIOD) * PERIOD
-        if start not in self.applied_first:
+        if apply or start not in self.applied_first:
             return first
         end = first + model.APPLY_COMMIT + model.LATENCY
         return -(-(end + 2) // PERIOD) * PERIOD
@@ -899,6 +900,12 @@ DR13_WINDOW = 1024
 DR14_HOLD = 40
 DR14_RESET_DELAY = 150
 DR14_RESET_LENGTH = 20
+# Epoch of the restored weight, after the fourth core reset
+RESTORE_EPOCH = 4
+# Core resets that meet a read. Each pin falls at an offset from the core edge after which the port's
+# acknowledge synchroniser samples the acknowledge, and stays low for the given cycles.
+RESET_READ_STEP = 0x1F1F3F3F
+RESET_READS = ((TABLE_BASE + DR11_ENTRY, 0, 16), (INFO, 10, 16), (STEP, -1, 12), (STEP, -2, 12))
 
 
 def case_core_reset():
@@ -1001,15 +1008,31 @@ def case_core_reset():
     case.read(TABLE_BASE + DR11_ENTRY)
     last_line = case.cycle(second + model.ROUND_COMMIT + DR13_WINDOW + 16) + model.LATENCY + 20
     case.c0 = phase_origin
-    case.finish(max(case.cursor + 300, last_line))
+
+    # reads met by a core reset after the acknowledge, once the DR-13 window has passed
+    case.cursor = max(case.cursor + 300, last_line)
+    met = []
+    for address, offset, length in RESET_READS:
+        if address == STEP:
+            case.write(STEP, RESET_READ_STEP)
+        read = case.read(address)
+        timing = model.PortTiming(read.start)
+        reset_line = timing.acknowledge_sampled + offset
+        case.core_reset(reset_line, length)
+        met.append((read, reset_line + 2 > timing.acknowledge_sampled))
+        case.cursor = max(case.cursor, read.start + 2 * SPACING)
+    case.read(STEP)
+    case.read(INFO)
+    case.read(TABLE_BASE + DR11_ENTRY)
+    case.finish(case.cursor + 300)
 
     epochs = case.model.epoch_list
-    case.require(len(epochs) == 5, "five reset epochs")
+    case.require(len(epochs) == RESTORE_EPOCH + 1 + len(RESET_READS), "a reset epoch after each core reset")
     after_held = [r.kind for r in case.model.rounds if r.epoch in epochs[3:]]
     case.require(all(o.data == 0 for o in held_reads) and after_held[0] == "apply",
                  "CTRL and STATUS read zero after a reset that met a held request, and no round starts")
     case.require(table_read.data == 0, "the table read during a spur pass returns zero")
-    restored = [r for r in case.model.rounds if r.epoch is epochs[4] and r.kind != "apply"]
+    restored = [r for r in case.model.rounds if r.epoch is epochs[RESTORE_EPOCH] and r.kind != "apply"]
     case.require(len(restored) == 2 and [r.config["bins"][DR12_BIN] for r in restored] == [index, DR13_MOVED],
                  f"the second round after the restore latches bin {DR12_BIN} at index {DR13_MOVED}")
     for result in dr12_checks(case) + dr13_checks(case):
@@ -1017,7 +1040,24 @@ def case_core_reset():
     commits = [(r.kind, r.commit_word) for r in case.model.rounds]
     case.require(commits[0] == ("apply", commit) and commits[1][1] is None and commits[2][1] == second_commit
                  and commits[3][1] == third_commit, f"commits {commits[:4]}")
+
+    info = DIFF_TAPS | (model.LATENCY << 8)
+    expected = {TABLE_BASE + DR11_ENTRY: table_value(DR11_ENTRY), INFO: info}
+    for read, before in met:
+        value = expected.get(read.address, RESET_READ_STEP if before else 0)
+        case.require(read.data == value, f"read of 0x{read.address:03x} met by a core reset returns 0x{read.data:08x}, "
+                     f"the value from {'before' if before else 'after'} the reset")
     return case
+
+
+# Table reads issued around the fall of BUSY after an apply, at offsets from the cycle in which BUSY
+# falls. A read at an offset of zero or less is refused.
+BUSY_END_FIRST = 0x11
+BUSY_END_READS = ((0x22, -4), (0x33, -2), (0x44, 0), (0x55, 2))
+
+
+def busy_end_value(entry):
+    return (0x01000100 * (entry + 1)) & FULL
 
 
 def case_reg_reset():
@@ -1069,10 +1109,44 @@ def case_reg_reset():
     case.read(0x013)
     case.read(0x3FF)
     case.read(INFO)
+
+    # load the entries, and leave the memory's output on another entry than the timed reads'
+    for entry in [BUSY_END_FIRST] + [entry for entry, _ in BUSY_END_READS]:
+        case.write(TABLE_BASE + entry, busy_end_value(entry))
+        case.loaded.add(entry)
+    case.read(TABLE_BASE + BUSY_END_FIRST)
+
+    # table reads issued as BUSY falls after an apply
+    timed = []
+    for entry, offset in BUSY_END_READS:
+        case.write(STATUS, model.READ_BUSY)
+
+        # find an apply after which a read started on a reg_clk edge issues at the offset
+        boundary = -(-(case.cursor - case.c0 + PERIOD - 8) // PERIOD) * PERIOD
+        for _ in range(model.REG_CLK_CYCLES):
+            issue = case.cycle(boundary + model.APPLY_COMMIT + model.LATENCY) + offset
+            start = issue - 14
+            if model.edge_cycle(model.PortTiming(start).issue) == issue:
+                break
+            boundary += PERIOD
+        else:
+            raise CaseError(f"{case.name}: no apply lets a table read issue at offset {offset}")
+        apply_start = case.ctrl(APPLY, case.cycle(boundary - PERIOD + 8))
+        case.require(case.boundary(apply_start) == boundary and case.cursor <= start,
+                     f"apply at boundary {boundary}, table read of entry 0x{entry:02x} issued at offset {offset}")
+        timed.append((case.read(TABLE_BASE + entry, start), case.read(STATUS), offset))
     case.finish(case.cursor + 300)
+
     dropped = [o for o in case.operations if o.dropped]
     case.require(len(dropped) == 3, "the coefficient, table and ONCE writes during the apply are dropped")
     case.require(not any(r.kind == "once" for r in case.model.rounds), "the dropped ONCE starts no round")
+    for read, status, offset in timed:
+        entry = read.address - TABLE_BASE
+        refused = offset <= 0
+        case.require(read.data == (0 if refused else busy_end_value(entry))
+                     and status.data & model.READ_BUSY == (model.READ_BUSY if refused else 0),
+                     f"entry 0x{entry:02x} issued at offset {offset} reads 0x{read.data:08x}, "
+                     f"READ_BUSY {'set' if refused else 'clear'}")
     return case
 
 
@@ -1151,6 +1225,29 @@ def case_limits():
     case.read(RESTARTS)
     case.read(TABLE_BASE + LIMIT_ENTRY)
     case.read_weights([0, 6])
+
+    # RUN, ONCE and APPLY in one write, and RUN cleared while the apply resynthesizes
+    start = case.ctrl(RUN | ONCE | APPLY | TIMING_EN)
+    applied = case.boundary(start)
+    case.write(CTRL, TIMING_EN, case.cycle(applied + 200))
+    busy_end = applied + model.APPLY_COMMIT + model.LATENCY
+    case.read(STATUS, case.cycle(busy_end + 30))
+    case.read(CTRL)
+
+    # run past the commit of the round that must not start
+    round_commit = -(-(busy_end + 2) // PERIOD) * PERIOD + model.ROUND_COMMIT
+    case.read(STATUS, case.cycle(round_commit + model.LATENCY + 30))
+    case.read_estimates()
+
+    # a coefficient written while stopped makes RUN and ONCE apply first
+    case.write(C_BASE, 100)
+    start = case.ctrl(RUN | ONCE | TIMING_EN)
+    case.require(start in case.applied_first, "RUN and ONCE after a coefficient written while stopped apply first")
+    second_applied = case.boundary(start, apply=True)
+    case.write(CTRL, TIMING_EN, case.cycle(second_applied + 200))
+    case.read(STATUS, case.cycle(second_applied + model.APPLY_COMMIT + model.LATENCY + 30))
+    case.read(C_BASE)
+    case.read_estimates()
     case.finish(case.cursor + 300)
 
     rounds = [r for r in case.model.rounds if r.kind != "apply"]
@@ -1160,6 +1257,12 @@ def case_limits():
     cancelled = [text for _, (_, text) in case.model.log if "cancelled" in text]
     case.require(len(cancelled) == 2, "two rounds cancelled, one waiting and one capturing")
     case.require(case.model.restarts == 3, "RESTARTS counts one restart in each round and one while waiting")
+    late = [(r.kind, r.boundary, r.commit_word) for r in case.model.rounds if r.boundary >= applied]
+    case.require(late == [("apply", applied, applied + model.APPLY_COMMIT),
+                          ("apply", second_applied, second_applied + model.APPLY_COMMIT)],
+                 f"after RUN is cleared during each of the last two applies, they commit and no round runs ({late})")
+    case.require(round_commit < second_applied, f"the last apply starts after word {round_commit}, where a round "
+                 "started after the one before would commit")
     return case
 
 
@@ -1175,7 +1278,7 @@ def dr12_checks(case):
     """The restored weight is in force before the first capture, and the first round keeps it."""
     index, amplitude, phase = DR12_SPUR
     targets = case.dr12_targets
-    restored = [r for r in case.model.rounds if r.epoch is case.model.epoch_list[-1] and r.kind != "apply"]
+    restored = [r for r in case.model.rounds if r.epoch is case.model.epoch_list[RESTORE_EPOCH] and r.kind != "apply"]
     if not restored:
         return [checks.Result("DR-12 restore", False, "no round after the restore")]
     first = restored[0]
@@ -1190,7 +1293,7 @@ def dr12_checks(case):
 
 def dr13_checks(case):
     """A moved bin starts from zero weights and injects no tone at its new index."""
-    moved = [r for r in case.model.rounds if r.epoch is case.model.epoch_list[-1] and r.kind != "apply"
+    moved = [r for r in case.model.rounds if r.epoch is case.model.epoch_list[RESTORE_EPOCH] and r.kind != "apply"
              and r.config["bins"][DR12_BIN] == DR13_MOVED and r.commit_word is not None]
     if not moved:
         return [checks.Result("DR-13 bin move", False, f"no round committed with index {DR13_MOVED}")]
