@@ -51,7 +51,7 @@ synth: $(BUILD_DIR)/synth.v
 
 # Floorplan, pins, taps, power grid and scan flops
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
-PIN_SCRIPT ?= flow/pins.tcl
+PIN_SCRIPT ?= flow/pin_table.tcl
 FLOORPLAN_SCRIPTS := flow/setup.tcl $(FLOORPLAN_SCRIPT) flow/strip.tcl flow/scan_swap.tcl \
                      flow/macros.tcl flow/regions.tcl $(PIN_SCRIPT) flow/pdn.tcl $(FLOORPLAN_EXTRA_SCRIPTS)
 FLOORPLAN_SETTINGS := DESIGN_TOP DESIGN_MACROS CELL_VT CORE_UTILIZATION CORE_ASPECT CORE_WIDTH \

@@ -28,9 +28,10 @@ export REGION_WIDTHS = 5.4 52 40 42 56.08
 # as wide as the register region and centred on the register-port pins
 export PORT_REGION_CENTER = 0.5
 
-# Floorplan and pins of the derivative's own
+# Floorplan of the derivative's own, with every signal pin where release 1.5's layout has it, from
+# a table that scripts/pin_table.py wrote from that layout. 2to1/flow/pins.tcl placed them there.
 export FLOORPLAN_SCRIPT = 2to1/flow/floorplan.tcl
-export PIN_SCRIPT = 2to1/flow/pins.tcl
+export PIN_SCRIPT = 2to1/flow/pin_table.tcl
 FLOORPLAN_EXTRA_SCRIPTS = 2to1/flow/regions.tcl
 FLOORPLAN_EXTRA_SETTINGS = PORT_REGION_CENTER
 

@@ -51,7 +51,10 @@ read_sdc $::env(FLOW_SDC)
 
 source flow/macros.tcl
 source flow/regions.tcl
-source flow/pins.tcl
+
+# Place every signal pin where the released layouts have it. The table was written from release
+# 1.2's layout, whose pins are release 1.1's, so the views of earlier releases fit the new layout.
+source flow/pin_table.tcl
 
 # Insert taps and cut rows around the macros
 tapcell -distance $::env(TAP_DISTANCE) \

@@ -47,4 +47,4 @@ CTS_EXTRA_SETTINGS = CTS_PORT_ARRIVAL CTS_PORT_WINDOW CTS_PORT_SIZES
 # Floorplan: the base's, with every signal pin placed where release 1.2 has it, from a table
 # that scripts/pin_table.py writes from release 1.2's final layout (make grade-pin-table)
 export FLOORPLAN_SCRIPT = grade/flow/floorplan.tcl
-export PIN_SCRIPT = grade/flow/pins.tcl
+export PIN_SCRIPT = flow/pin_table.tcl

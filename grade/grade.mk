@@ -71,7 +71,7 @@ grade-port-arrival-reference: $(BUILD_DIR)/4_cts.odb
 
 # The grade's pin table, written from release 1.2's final layout
 grade-pin-table: $(ECO_BUILD)/6_final.odb
-	python3 scripts/pin_table.py $(ECO_BUILD)/6_final.def --output grade/flow/pins.tcl \
+	python3 scripts/pin_table.py $(ECO_BUILD)/6_final.def --output flow/pin_table.tcl \
 	    --source "release 1.2's final layout ($(ECO_BUILD)/6_final.def)"
 
 # The grade's pictures beside release 1.2's in runs/

@@ -10,7 +10,7 @@ export FLOW_THREADS = 8
 
 # Floorplan: every signal pin where release 1.2 has it, from the 1.1 GHz grade's pin table
 export FLOORPLAN_SCRIPT = grade/flow/floorplan.tcl
-export PIN_SCRIPT = grade/flow/pins.tcl
+export PIN_SCRIPT = flow/pin_table.tcl
 
 # Clock tree and the repairs behind it: the hold margins that keep 5 ps at sign-off
 export CTS_HOLD_MARGIN = 10

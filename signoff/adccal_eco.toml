@@ -17,27 +17,30 @@ start = "build/adccal/6_final.def"
 keep = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
 reason = "gates of the replaced fan-in cones, swept once dead, and the new flip-flops on core_clk's tree"
 except = [
-    "_059589_", "_059624_", "_059625_", "_067528_", "_070512_", "_070764_", "_075978_", "_077210_",
-    "_082208_", "_082209_", "_082210_", "_082211_", "_082212_", "_082213_", "_082214_", "_082215_",
-    "_082216_", "_082217_", "_082218_", "_082219_", "_088785_", "_088786_", "_088869_", "_088870_",
-    "_088871_", "_090053_", "_090054_", "_090055_", "_090056_", "_090057_", "_090058_", "_090059_",
-    "_090060_", "_090061_", "_090062_", "_090063_", "_090064_", "_090065_", "_090066_", "_090067_",
-    "_090068_", "_090069_", "_090070_", "_090071_", "_090072_", "_090073_", "_090074_", "_090075_",
-    "_090076_", "_090077_", "_090078_", "_090079_", "_090080_", "_090081_", "_090082_", "_090083_",
-    "_090084_", "_092979_", "load_slew4124", "load_slew5193", "load_slew5194", "rebuffer1449",
-    "rebuffer1450", "rebuffer2167", "rebuffer2168", "rebuffer2170", "rebuffer2173", "rebuffer2175",
-    "rebuffer2176", "rebuffer2179", "rebuffer2181", "rebuffer2183", "rebuffer2190", "rebuffer2192",
-    "rebuffer2193", "rebuffer2194", "rebuffer2195", "rebuffer2196", "rebuffer2197", "rebuffer2198",
-    "rebuffer2199", "rebuffer2201", "rebuffer2202", "rebuffer2203", "rebuffer2204", "rebuffer2206",
-    "rebuffer2213", "rebuffer2214", "rebuffer2217", "rebuffer2219", "rebuffer2221", "rebuffer2223",
-    "rebuffer2225", "rebuffer2226", "rebuffer2227", "rebuffer2229", "rebuffer2459", "rebuffer2772",
-    "rebuffer3078", "rebuffer3732", "rebuffer3947", "rebuffer3948", "rebuffer4050", "rebuffer4244",
+    "_059713_", "_060179_", "_060328_", "_060329_", "_060330_", "_070980_", "_076909_", "_078002_",
+    "_078003_", "_083287_", "_083288_", "_083289_", "_083290_", "_083291_", "_083292_", "_083293_",
+    "_083294_", "_083295_", "_083296_", "_083297_", "_083298_", "_089583_", "_089584_", "_089639_",
+    "_089640_", "_089641_", "_091459_", "_091460_", "_091461_", "_091462_", "_091463_", "_091464_",
+    "_091465_", "_091466_", "_091467_", "_091468_", "_091469_", "_091470_", "_091471_", "_091472_",
+    "_091473_", "_091474_", "_091475_", "_091476_", "_091477_", "_091478_", "_091479_", "_091480_",
+    "_091481_", "_091482_", "_091483_", "_091484_", "_091485_", "_091486_", "_091487_", "_091488_",
+    "_091489_", "_091490_", "_094403_", "load_slew8185", "rebuffer1349", "rebuffer1558", "rebuffer1559", "rebuffer3061",
+    "rebuffer3062", "rebuffer3063", "rebuffer3064", "rebuffer3065", "rebuffer3066", "rebuffer3067", "rebuffer3068", "rebuffer3069",
+    "rebuffer3070", "rebuffer3071", "rebuffer3072", "rebuffer3073", "rebuffer3075", "rebuffer3076", "rebuffer3077", "rebuffer3687",
+    "rebuffer3811", "rebuffer4251", "rebuffer4253", "rebuffer4299", "rebuffer4301", "rebuffer4317", "rebuffer4378", "rebuffer4474",
+    "rebuffer4573", "rebuffer4574", "rebuffer4575", "rebuffer4576", "rebuffer4578", "rebuffer4579", "rebuffer4580", "rebuffer4581",
+    "rebuffer4582", "rebuffer4583", "rebuffer701", "rebuffer702", "rebuffer703", "rebuffer704", "rebuffer709", "rebuffer710",
+    "rebuffer711", "rebuffer712", "rebuffer713", "rebuffer714", "rebuffer715", "rebuffer716", "rebuffer719", "rebuffer720",
+    "rebuffer723", "rebuffer724", "rebuffer728", "rebuffer732", "rebuffer733", "rebuffer734", "rebuffer735", "rebuffer736",
+    "rebuffer746", "rebuffer747", "rebuffer748", "rebuffer749", "rebuffer752", "rebuffer753", "rebuffer764", "rebuffer765",
+    "rebuffer766",
     "u_port.access_blocked$_DFF_P_", "u_port.u_port_reset_sync.sync_first$_DFF_P_",
     "u_port.u_port_reset_sync.sync_second$_DFF_P_"
 ]
 
 # The ECO's own targets. Added cells and rerouted nets are bounded at 10% over the trial
-# run's 202 and 546. No start cell moves or changes size, and only the listed ones go.
+# run's 202 and 546. No start cell moves or changes size, and only the listed ones go, so the
+# removed cells are bounded by the list's length.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -48,7 +51,7 @@ max = 0
 
 [[goal]]
 figure = "cells_removed"
-max = 104
+max = 129
 
 [[goal]]
 figure = "cells_added"

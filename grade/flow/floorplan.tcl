@@ -51,7 +51,7 @@ read_sdc $::env(FLOW_SDC)
 
 source flow/macros.tcl
 source flow/regions.tcl
-source grade/flow/pins.tcl
+source flow/pin_table.tcl
 
 # Insert taps and cut rows around the macros
 tapcell -distance $::env(TAP_DISTANCE) \
