@@ -37,3 +37,12 @@ export ECO_SCRIPT = grade/flow/eco.tcl
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
 ECO_EXTRA_SETTINGS = ECO_SLEW_MARGIN ECO_CAP_MARGIN
+
+# ECO round: each memory's clock gate and hang buffer sized first on the extracted wires, as the
+# derivative does. The clock tree's estimate left a bank's clock pin 4.6 ps after its registers,
+# and the routed wires put it at 8.1 ps.
+ECO_EXTRA_SCRIPTS = 2to1/flow/memory_trim.tcl lp/flow/memory_clock.tcl
+export ECO_MEMORY_TRIM = 2to1/flow/memory_trim.tcl
+export ECO_MEMORY_GATES = ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_R ICGx2_ASAP7_75t_L \
+                          ICGx3_ASAP7_75t_R ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_L
+ECO_EXTRA_SETTINGS += ECO_MEMORY_TRIM ECO_MEMORY_GATES CTS_MEMORY_SIZES CTS_MAX_SLEW

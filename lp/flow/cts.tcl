@@ -149,7 +149,8 @@ if {[info exists ::env(CTS_PORT_ARRIVAL)] && $::env(CTS_PORT_ARRIVAL) ne ""} {
 
 # Move each memory's gate along the tree, and size its hang buffer, until the clock pin lands
 # at its registers' mean latency. The nearest branch leaves a memory far from its registers'
-# leaves up to 50 ps late. A second pass settles what each memory's stub did to the others.
+# leaves up to 50 ps late. Memories tapped on one tree net move each other, so the passes go on
+# until one changes no memory's choice.
 # This follows the port registers' step, which moves the leaves of many memory registers too.
 # The guard holds the mean over the port registers and one register in sixteen, since a stub
 # on a net above the units' clock gates would move whole units.
@@ -163,14 +164,40 @@ foreach inst [$block getInsts] {
         lappend guard_pins [$inst findITerm CLK]
     }
 }
-foreach pass {1 2} {
+set choices {}
+set settled 0
+for {set pass 1} {$pass <= 5 && !$settled} {incr pass} {
+    set previous $choices
+    set choices {}
     foreach entry $memories {
         lassign $entry inst gate root
         set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-        balance_memory_clock $inst $gate $buffer $tree_nets $::env(CTS_MEMORY_SIZES) $::env(CTS_MEMORY_FEED) \
-            $::env(CTS_MEMORY_REACH) $::env(CTS_MAX_SLEW) $guard_pins $::env(CTS_MEMORY_GUARD)
+        lappend choices [balance_memory_clock $inst $gate $buffer $tree_nets $::env(CTS_MEMORY_SIZES) \
+            $::env(CTS_MEMORY_FEED) $::env(CTS_MEMORY_REACH) $::env(CTS_MAX_SLEW) $guard_pins \
+            $::env(CTS_MEMORY_GUARD)]
+    }
+    set settled [expr {$choices eq $previous}]
+    puts "Memory clock: pass $pass [expr {$settled ? {changed nothing} : {done}}]"
+}
+if {!$settled} {
+    puts "Memory clock: the taps had not settled after [expr {$pass - 1}] passes"
+}
+
+# Hold the memories' clock cells through the repairs below. Setup repair moves cells, and it
+# took both snapshot gates 10 to 15 um away from their hang buffers, which put the clock pins
+# 35 ps late. The hold is lifted before the layout is written, so later rounds can size them.
+detailed_placement
+set memory_cells {}
+foreach entry $memories {
+    lassign $entry inst gate root
+    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    lappend memory_cells [$gate getName] [$buffer getName]
+    set feed [$block findInst [string map {. _} [$inst getName]]_clock_feed]
+    if {$feed ne "NULL"} {
+        lappend memory_cells [$feed getName]
     }
 }
+set_dont_touch [get_cells $memory_cells]
 
 # Repair setup at SS and hold at FF, both corners loaded
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
@@ -179,6 +206,14 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 # Legalize the new cells
 detailed_placement
 check_placement -verbose
+
+# Report each memory's clock pin against its registers
+estimate_parasitics -placement
+foreach entry $memories {
+    set name [[lindex $entry 0] getName]
+    puts [format "Memory clock: %s %+.1f ps from its registers' mean late arrival after repair" $name \
+        [memory_clock_offset $name [memory_clock_registers $name]]]
+}
 
 # Report in functional mode
 source flow/stage_reports.tcl
@@ -194,5 +229,6 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
+unset_dont_touch [get_cells $memory_cells]
 write_db $::env(STAGE_OUTPUT).odb
 write_def $::env(STAGE_OUTPUT).def

@@ -113,7 +113,8 @@ proc memory_clock_slew {name gate buffer} {
 # that bring the pin nearest to its registers' mean latency at SS, within the tree's slew limit.
 # A choice that moves the port registers' mean arrival by more than the guard is passed over,
 # since every stub slows the registers below its net too. The net goes first, then the size. A
-# feed buffer that the chosen net does not need is removed.
+# feed buffer that the chosen net does not need is removed. The choice comes back as the net,
+# the place along the run and the sizes of the hang and feed buffers.
 proc balance_memory_clock {inst gate buffer nets sizes feed_size reach max_slew guard_pins guard} {
     set db [ord::get_db]
     set block [ord::get_db_block]
@@ -203,4 +204,5 @@ proc balance_memory_clock {inst gate buffer nets sizes feed_size reach max_slew 
     puts [format "Memory clock: %s from %s%s by a %s, %+.1f ps from its %d registers' mean late arrival, slew %.1f ps (%+.1f ps from the nearest branch's parent)" \
         $name [$best_net getName] [expr {$fed ? " through a $best_feed at [expr {round($best_position * 100)}]% of the run" : ""}] $best_size $best \
         [llength $registers] [memory_clock_slew $name $gate $buffer] $start]
+    return [list [$best_net getName] $best_position $best_size [expr {$fed ? $best_feed : ""}]]
 }
