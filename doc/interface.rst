@@ -143,7 +143,8 @@ while BUSY                                  That cycle is not defined against th
                                             change from one read to the next.
 read of TABLE while BUSY                    The table belongs to the estimator, and the read
                                             never reaches the memory. It returns zero and sets
-                                            ``READ_BUSY``.
+                                            ``READ_BUSY``. ``BUSY`` is judged once, at the
+                                            fourth core edge of the access (Register port).
 write to BIN, BIN_EN, STEP or the CTRL      Taken at once. The round in progress keeps the
 enables during a round                      values latched at its capture, and the next capture
                                             takes the new ones. A bin whose index differs from

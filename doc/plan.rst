@@ -476,6 +476,34 @@ pin falls less than two ``reg_clk`` cycles plus three core cycles before ``reg_a
 core side may therefore have performed the access before the reset instead. ``reg_ack`` then rises,
 a read returns the value from before the reset, and the reset clears a write's effect.
 
+The read data register has no reset, so a read that the port completes on an acknowledge from
+before a core reset returns the value that the core side loaded with that acknowledge. A core reset
+that clears a raised acknowledge can leave it in the port's synchroniser until the third ``reg_clk``
+edge after the reset. The core side therefore takes no request until it has seen three ``reg_clk``
+edges after such a reset. The port flips a toggle at every ``reg_clk`` edge, which a two-flop
+synchroniser without reset brings into ``core_clk``, and the count runs through the core reset. By
+the third edge the port has either completed on the old acknowledge and withdrawn its request, so
+the access is not performed again, or it waits for a new acknowledge. The read data therefore never
+changes at an edge where the port can capture it. The wait delays only an access that such a reset
+met, because outside resets the port raises its next request no earlier than the fourth
+``reg_clk`` edge after the acknowledge falls.
+
+=================================================  ============  ======  ===============================
+register                                           clock         reset   function
+=================================================  ============  ======  ===============================
+``u_port.edge_toggle``                             ``reg_clk``   port    flips at every edge
+``u_port.u_edge_sync.sync_first``                  ``core_clk``  none    toggle, first stage
+``u_port.u_edge_sync.sync_second``                 ``core_clk``  none    second stage
+``u_port.edge_last``                               ``core_clk``  none    finds each toggle edge
+``u_port.capture_window``                          ``core_clk``  none    edges still to wait, three bits
+``u_regs.read_data``                               ``core_clk``  none    read data, loaded in STATE_READ
+``u_regs.table_granted``                           ``core_clk``  none    table read granted at ISSUE
+=================================================  ============  ======  ===============================
+
+A read of the table is granted or refused once, by ``BUSY`` in the cycle in which the register file
+issues it, and the read multiplexer uses that decision. A read that ``BUSY`` refuses returns zero
+even if ``BUSY`` falls before its data is selected.
+
 A register-port reset alone clears only the port's side: ``reg_ack`` falls, driven from its
 register alone so that no path runs from the reset pin to an output in test mode, and any request
 in progress is dropped at the port. The core side completes its half of the handshake, and the port
@@ -513,8 +541,10 @@ pin is first sampled high, and loads the held command on the same edge, so the c
 reads a partly cleared command.
 
 A core reset forces the synchronised request low, so it also clears the block once the pin is
-high, and a core reset alone behaves as in release 1.1. The core side keeps no state through its
-own reset, so a request whose ``reg_ack`` has not risen is still performed after it. The
+high, and a core reset alone behaves as in release 1.1. Apart from the read data and the wait for
+three ``reg_clk`` edges (see above), the core side keeps no state through its own reset, so a request
+whose ``reg_ack`` has not risen is still performed after it unless the port completed on the
+acknowledge from before the reset. The
 synchroniser of the pin and ``access_blocked`` have no reset of their own: the pin itself sets the
 block during the power-up reset. In test mode the pins still drive the resets directly.
 
@@ -700,8 +730,8 @@ Release 1.2 ECO
 ---------------
 
 Release 1.2 frees the release order of the two resets at power-up (Resets) by a functional ECO on
-release 1.1's signed-off layout. The frozen design's RTL, testbench, constraints and scripts stay
-as they are, so ``make`` still rebuilds release 1.1's layout byte for byte. The changes are
+release 1.1's signed-off layout. The frozen design's testbench, constraints and scripts stay as
+they are, and its RTL changed only by the mends of release 1.6. The changes are
 patches in ``eco/``, which ``make eco-sources`` applies to a copy under the build folder: the
 register port and its connection at the top (``rtl.patch``), the testbench's new case
 (``tb.patch``), the four-state reset check's third order (``tb_reset_x.patch``) and one line of the
@@ -732,8 +762,8 @@ figure                          target
 ==============================  ===============================================================
 cells moved                     0
 cells resized                   0
-cells removed                   at most 104, and only the gates of the replaced cones that the
-                                configuration lists
+cells removed                   only the gates of the replaced cones that the configuration
+                                lists (104 in release 1.2, 129 in release 1.6)
 cells added                     at most 222 (trial 202)
 nets rerouted                   at most 600 (trial 546)
 clock tree                      only the three new flip-flops added as sinks
@@ -974,6 +1004,31 @@ Targets are release 1.4's (see its table), with the die's outline above in place
 outline and pins, and no bound on the port registers' arrival, which is reported against release
 1.4's. Setup is reported against release 1.4's +22.6 ps and not gated on it, because the worst
 path lies inside the timing estimator, whose region changes shape.
+
+Register port mends (release 1.6)
+---------------------------------
+
+Release 1.6 mends three faults at the ports in the RTL that every level is built from, so each of
+the five levels carries them. Each one is described with its mend in the sections above.
+
+=====================  =========================================================================
+fault                  mend
+=====================  =========================================================================
+``ONCE`` with ``RUN``  a write that sets ``RUN`` and ``ONCE`` and starts an apply, or that runs
+and an apply           an apply first, no longer leaves a round pending after ``RUN`` is cleared
+                       (the sequencer masks ``ONCE`` with ``RUN`` there as in its other branch)
+table read as          the read's grant is decided once, in the cycle in which the register file
+``BUSY`` falls         issues it (Resets, the registers of the wait)
+read met by a core     the read data has no reset, and after a reset that clears a raised
+reset                  acknowledge the core side waits for three ``reg_clk`` edges (Resets)
+=====================  =========================================================================
+
+The mends add eight flip-flops and change no cycle of an access outside resets. Every layout is
+built again from the mended RTL by its own flow: release 1.1's level by the main flow in its frozen
+outline, release 1.2's ECO by the same scripts on that new layout, and the grade, the variant and
+the derivative by their own flows from the new netlists. Outlines, pins, pin order and the M9
+straps stay as they were. The ECO's ``[frozen]`` list of removed cells is written again from the
+ECO's own ``eco_removed.txt``, because the replaced cones' gates have new names in the new layout.
 
 Memories
 --------
