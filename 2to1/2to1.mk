@@ -5,8 +5,9 @@ DERIV_LEVEL := adccal_2to1
 DERIV_BUILD := build/adccal_2to1
 DERIV_SIGNOFF_THREADS := 8
 
-# Release 1.4's synthesized netlist, by its SHA-256 in R49 and R51: the derivative starts from it
-DERIV_NETLIST_SHA256 := 7d0d7d46f651e89720da0438723b9b7084b262b34bc2fb477d7a563c9c9bc9c1
+# The variant's synthesized netlist of release 1.6, by its SHA-256 in R61: the derivative starts
+# from it
+DERIV_NETLIST_SHA256 := df52b161f6e124dc95c5491ddef175a9addad44b488bbfa6962b7b5813e815a9
 
 # The base's stage rules, run by a sub-make that reads 2to1/config.mk. The netlist is release
 # 1.4's, taken as built there.
@@ -33,13 +34,13 @@ $(DERIV_BUILD)/synth.v: $(LP_BUILD)/synth.v FORCE
 
 2to1-synth: $(DERIV_BUILD)/synth.v
 
-# The derivative's netlist against release 1.4's, by hash
+# The derivative's netlist against the variant's, by hash
 2to1-netlist-check: $(DERIV_BUILD)/synth.v
 	@sha=$$(sha256sum $< | cut -d' ' -f1); \
 	if [ "$$sha" = "$(DERIV_NETLIST_SHA256)" ]; then \
-	    echo "PASS: $< equals release 1.4's synthesized netlist ($$sha)"; \
+	    echo "PASS: $< equals the variant's synthesized netlist ($$sha)"; \
 	else \
-	    echo "FAIL: $< has SHA-256 $$sha, release 1.4's is $(DERIV_NETLIST_SHA256)"; exit 1; \
+	    echo "FAIL: $< has SHA-256 $$sha, the variant's is $(DERIV_NETLIST_SHA256)"; exit 1; \
 	fi
 
 2to1-floorplan: $(DERIV_BUILD)/synth.v

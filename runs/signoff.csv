@@ -2,19 +2,19 @@ name,figure,value
 adccal,bench_cycles,30267
 adccal,bench_latency_cycles,14
 adccal,bench_samples_per_cycle,4
-adccal,cell_area_um2,8469.83
+adccal,cell_area_um2,8482.26
 adccal,core_area_um2,18802.2
 adccal,die_area_um2,19601.9
-adccal,excepted_endpoints,318
+adccal,excepted_endpoints,320
 adccal,exceptions,15
-adccal,hold_slack_ns,0.008473
+adccal,hold_slack_ns,0.00834
 adccal,max_delays_ns,1
 adccal,period_ns,1
-adccal,power_mw,39.8119
-adccal,setup_slack_ns,0.020879
-adccal,synth_cells,53765
-adccal,timed_endpoints,34206
-adccal,wire_length_um,298732
+adccal,power_mw,39.8263
+adccal,setup_slack_ns,0.034225
+adccal,synth_cells,54039
+adccal,timed_endpoints,34237
+adccal,wire_length_um,293916
 adccal_1g1,bench_cycles,30267
 adccal_1g1,bench_latency_cycles,14
 adccal_1g1,bench_samples_per_cycle,4
@@ -34,35 +34,35 @@ adccal_1g1,wire_length_um,289476
 adccal_2to1,bench_cycles,30267
 adccal_2to1,bench_latency_cycles,14
 adccal_2to1,bench_samples_per_cycle,4
-adccal_2to1,cell_area_um2,8526.89
+adccal_2to1,cell_area_um2,8541.45
 adccal_2to1,core_area_um2,18895.1
 adccal_2to1,die_area_um2,19530.8
-adccal_2to1,excepted_endpoints,326
+adccal_2to1,excepted_endpoints,330
 adccal_2to1,exceptions,17
-adccal_2to1,hold_slack_ns,0.010193
+adccal_2to1,hold_slack_ns,0.008721
 adccal_2to1,max_delays_ns,7
 adccal_2to1,period_ns,1
-adccal_2to1,power_mw,29.9977
-adccal_2to1,setup_slack_ns,0.023641
-adccal_2to1,synth_cells,53836
-adccal_2to1,timed_endpoints,33908
-adccal_2to1,wire_length_um,274284
+adccal_2to1,power_mw,30.1439
+adccal_2to1,setup_slack_ns,0.024122
+adccal_2to1,synth_cells,54342
+adccal_2to1,timed_endpoints,33940
+adccal_2to1,wire_length_um,268680
 adccal_eco,bench_cycles,30267
 adccal_eco,bench_latency_cycles,14
 adccal_eco,bench_samples_per_cycle,4
-adccal_eco,cell_area_um2,8475.3
+adccal_eco,cell_area_um2,8486.52
 adccal_eco,core_area_um2,18802.2
 adccal_eco,die_area_um2,19601.9
 adccal_eco,excepted_endpoints,330
 adccal_eco,exceptions,17
-adccal_eco,hold_slack_ns,0.008473
+adccal_eco,hold_slack_ns,0.008334
 adccal_eco,max_delays_ns,7
 adccal_eco,period_ns,1
-adccal_eco,power_mw,39.8222
-adccal_eco,setup_slack_ns,0.020879
-adccal_eco,synth_cells,53241
-adccal_eco,timed_endpoints,34220
-adccal_eco,wire_length_um,300948
+adccal_eco,power_mw,39.8317
+adccal_eco,setup_slack_ns,0.034225
+adccal_eco,synth_cells,53893
+adccal_eco,timed_endpoints,34250
+adccal_eco,wire_length_um,294497
 adccal_lp,bench_cycles,30267
 adccal_lp,bench_latency_cycles,14
 adccal_lp,bench_samples_per_cycle,4
