@@ -18,19 +18,19 @@ adccal,wire_length_um,293916
 adccal_1g1,bench_cycles,30267
 adccal_1g1,bench_latency_cycles,14
 adccal_1g1,bench_samples_per_cycle,4
-adccal_1g1,cell_area_um2,8475.51
+adccal_1g1,cell_area_um2,8557.25
 adccal_1g1,core_area_um2,18802.2
 adccal_1g1,die_area_um2,19601.9
-adccal_1g1,excepted_endpoints,326
+adccal_1g1,excepted_endpoints,328
 adccal_1g1,exceptions,17
-adccal_1g1,hold_slack_ns,0.010369
+adccal_1g1,hold_slack_ns,0.010324
 adccal_1g1,max_delays_ns,6.818
 adccal_1g1,period_ns,0.909
-adccal_1g1,power_mw,44.0015
-adccal_1g1,setup_slack_ns,0.016002
-adccal_1g1,synth_cells,53241
-adccal_1g1,timed_endpoints,34218
-adccal_1g1,wire_length_um,289476
+adccal_1g1,power_mw,44.191
+adccal_1g1,setup_slack_ns,0.016592
+adccal_1g1,synth_cells,53893
+adccal_1g1,timed_endpoints,34249
+adccal_1g1,wire_length_um,296604
 adccal_2to1,bench_cycles,30267
 adccal_2to1,bench_latency_cycles,14
 adccal_2to1,bench_samples_per_cycle,4
@@ -66,16 +66,16 @@ adccal_eco,wire_length_um,294497
 adccal_lp,bench_cycles,30267
 adccal_lp,bench_latency_cycles,14
 adccal_lp,bench_samples_per_cycle,4
-adccal_lp,cell_area_um2,8516.11
+adccal_lp,cell_area_um2,8560.56
 adccal_lp,core_area_um2,18802.2
 adccal_lp,die_area_um2,19601.9
-adccal_lp,excepted_endpoints,326
+adccal_lp,excepted_endpoints,330
 adccal_lp,exceptions,17
-adccal_lp,hold_slack_ns,0.011043
+adccal_lp,hold_slack_ns,0.010429
 adccal_lp,max_delays_ns,7
 adccal_lp,period_ns,1
-adccal_lp,power_mw,30.4087
-adccal_lp,setup_slack_ns,0.022552
-adccal_lp,synth_cells,53836
-adccal_lp,timed_endpoints,33908
-adccal_lp,wire_length_um,302553
+adccal_lp,power_mw,30.3965
+adccal_lp,setup_slack_ns,0.024227
+adccal_lp,synth_cells,54342
+adccal_lp,timed_endpoints,33940
+adccal_lp,wire_length_um,288138
