@@ -1,12 +1,14 @@
 Release notes
 =============
 
-ADCCAL is released by commit. From release 1.2 on, each release keeps the levels of the one
-before it and rebuilds their layouts byte for byte, so release 1.5.1 holds five signed-off levels.
+ADCCAL is released by commit. From release 1.2 to release 1.5.1 each release kept the levels of
+the one before it and rebuilt their layouts byte for byte. Release 1.6 mends the RTL that every
+level is built from and lays all five levels out again, with their outlines and pins unchanged.
 
 =======  ===========  ================================================================  ==========
 release  commit       what it is                                                        runs
 =======  ===========  ================================================================  ==========
+1.6      efaf1e3      three port faults mended in every level, all five laid out again  R61 to R64
 1.5.1    623e0bb      release 1.5's five levels with short documents and the CI fix     R59, R60
 1.5      ef29224      the 2:1 derivative ``adccal_2to1`` in a 197.64 × 98.82 µm die     R52 to R58
 1.4      ad753bc      the low-power variant ``adccal_lp`` beside release 1.2            R44 to R51
@@ -26,6 +28,7 @@ GDS and the timing-model check) comes from its own target.
 
 .. code-block:: text
 
+   git checkout efaf1e3 && make signoff && make 2to1-handoff   # release 1.6, every level's hand-off target too
    git checkout 623e0bb && make signoff && make 2to1-handoff   # release 1.5.1, also for release 1.5's levels
    git checkout ef29224 && make signoff && make 2to1-handoff   # release 1.5 (its make ci stops, see below)
    git checkout ad753bc && make signoff && make lp-handoff     # release 1.4, the variant
@@ -38,6 +41,83 @@ From release 1.2 on, ``make signoff`` also builds and signs off the earlier leve
 release keeps (release 1.1's layout, the ECO on it, the grade, the variant and the derivative), so
 one run rebuilds the whole release. The hand-off targets of the earlier levels stay in each
 release (``make handoff``, ``make eco-handoff``, ``make grade-handoff``, ``make lp-handoff``).
+
+Release 1.6
+-----------
+
+Release 1.6 mends three faults at the register port and the sequencer in the RTL that every level
+is built from (specification, Register port mends; ``runs/r19_release_1_6.rst``). A write of
+``RUN``, ``ONCE`` and ``APPLY`` together no longer runs a round after ``RUN`` is cleared, a table
+read is granted or refused once, in the cycle that issues it, and a read met by a core reset
+returns a value that its register held, steady when the port captures it. All five levels were
+laid out again by their own flows from the mended RTL, in the outlines and with the pins of their
+last releases, and signed off (R61).
+
+=====================  =========================================================================
+item                   change
+=====================  =========================================================================
+RTL                    the three mends (1673356), eight flip-flops more and no cycle of an access
+                       changed outside resets
+cases                  ``limits``, ``reg_reset`` and ``core_reset`` extended by a part for each
+                       fault, which fails on the RTL before the mends (5cf936d)
+pins                   release 1.1's level reads release 1.2's pin table and the derivative a
+                       table from release 1.5's layout (9425152)
+variant's clock tree   memory clock cells held through repair and sized in the ECO round (a92bd6c)
+ECO                    the frozen list of removed gates written from the new ECO run (129 gates)
+locked limits          a planned size of 50,000 cells in all four limits files (8821524)
+documents              the window of a core reset before ``reg_ack``, eleven statements a reader
+                       needed, and the mends in the specification and interface (0c68f64,
+                       532c9b5)
+=====================  =========================================================================
+
+Release 1.6 is commit efaf1e3. Build it with ``make signoff``, then any level's hand-off target.
+
+Runs
+~~~~
+
+=====  ====================================================================================
+run    what it did
+=====  ====================================================================================
+R61    ``make signoff SIGNOFF_ARGS=--record`` on the five new layouts: five SIGNOFF PASS, every
+       own check passing (the ECO's after its stale hand-off SPEF was rebuilt)
+R62    the five hand-off targets on R61's layouts, each passing its timing-model check
+R63    ``make signoff`` on a fresh clone of efaf1e3 with an empty build folder, 57 minutes:
+       five final DEFs byte for byte R61's, five SIGNOFF PASS, every own check passing
+R64    ``.ci/run`` with an empty HOME on a clean clone of efaf1e3: PASS in 21 minutes 24 s
+=====  ====================================================================================
+
+Scripts that release 1.6 no longer runs stay in the tree: ``flow/pins.tcl`` placed release 1.1's
+pins and ``2to1/flow/pins.tcl`` the derivative's. Both run at commit 623e0bb.
+
+Pictures
+~~~~~~~~
+
+The pictures in ``runs/`` are drawn from release 1.6's layouts (R61): ``floorplan.png`` and
+``layout.png`` from the ECO's, and the ``_1g1``, ``_lp`` and ``_2to1`` pictures from the other
+levels'. The pictures of earlier releases are in their commits.
+
+Open items
+~~~~~~~~~~
+
+- The locked planned size of 100,000 cells, twice the requirement's 50,000, is closed: the locked
+  limits say 50,000 and the size check passes at every level (R61).
+- The cases show each fault as a wrong value or word in a simulation without delays. The mixed bits
+  that a read data reloaded as the port captures could give in the layout are not simulated, and
+  the crossing's bound is the argument that they no longer occur. Open.
+- On the RTL before the mends the ``limits`` run stops at its tenth error, before the second part
+  of fault 1's case, which was seen failing only in a scratch case of its own. Open.
+- ``make eco-spef`` treats the ECO's final database as old, so in a build folder that keeps an
+  earlier ECO layout the hand-off SPEF and the own checks that read it are stale (R61). A fresh
+  build folder is not affected. Open.
+- The variant's ECO round reads the derivative's ``2to1/flow/memory_trim.tcl``. Open.
+- The base's shift-mode setup is +220 ps against release 1.1's +403 ps, not traced to a path. Open.
+- The release bars (``signoff run --release``) were not run on release 1.6's layouts; R61 and R63
+  are sign-off runs without them. Open.
+- Release 1.6's figures replace those of the earlier releases' open items where R61 measured them:
+  54,039 synthesized cells at the base (53,893 at the ECO and the grade, 54,342 at the variant and
+  the derivative), hold at FF +8.3 ps at the base and the ECO, the grade's setup +16.6 ps, the
+  ECO patch of 177 gates, and 26 to 27 of 30 mutants. The README lists the open items with these
+  figures.
 
 Release 1.5.1
 -------------

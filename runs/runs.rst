@@ -67,6 +67,8 @@ R55    ad753bc   sign-off, --record          +23.6 ps          0     +10.2 ps  0
 R56    ad753bc   sign-off, --release         +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
 R57    ad753bc   sign-off, clean checkout    +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r17_release_1_5.rst
 R59    ad753bc   sign-off, clean checkout    +23.6 ps          0     +10.2 ps  0         0    58,167  8,527   r18_release_1_5_1.rst
+R61    1673356   sign-off, --record          +34.2 ps          0     +8.3 ps   0         0    57,719  8,482   r19_release_1_6.rst
+R63    1673356   sign-off, clean checkout    +34.2 ps          0     +8.3 ps   0         0    57,719  8,482   r19_release_1_6.rst
 =====  ========  ==========================  ================  ====  ========  ========  ===  ======  ======  ========================
 
 R05 ran the flow of commit d1df585 with the RTL edits that followed 19b2c4a. R06 and R07 ran the
@@ -162,3 +164,9 @@ record gives every level's. R60 ran ``.ci/run`` with an empty HOME on a clean cl
 
 The sign-off mutant check on commit c68d014 built no layout and has no row. Its survivor on the
 synthesizer's clock-gate test pin is explained in ``r07_synth_gate_mutant.rst``.
+
+R61 to R64 ran on release 1.6, whose RTL (commit 1673356) mends three faults at the register port
+and the sequencer. R61 signed off the five layouts built again from it with ``--record``, and its
+rows give release 1.1's level, the base. R62 built and checked the five hand-off sets on the same
+layouts, R63 ran ``make signoff`` on a fresh clone of efaf1e3, and R64 ran ``.ci/run`` on a clean
+clone of efaf1e3. The record gives every level's figures. R62 and R64 have no row.
